@@ -1,0 +1,132 @@
+.. ======================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ======================================================================
+
+===============================
+Recovery engine design review
+===============================
+
+1. Results
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it, recomputing its budgets and reporting only faults that could be shown with
+a failing case. Those findings are R1 to R12. A second set of cases, S1 to S6,
+was later worked through the corrected plan. Every fault was fixed in the plan
+before the RTL was written, and each fix is a rule of the specification.
+
+The results are listed below, with the testbench run, model or flow check that
+covers each case.
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| R1   | A scan reads an exchange in bank 0 one cycle | serious  | Ops of different lanes on one exchange   | make model (pipeline model),   |
+|      | before a header of that exchange. The        |          | are kept at least two cycles apart, and  | bench run test=lanes           |
+|      | header's S4 sees neither the scan's result   |          | the S3 merge forwards between them.      |                                |
+|      | nor the written word, so it is delivered     |          |                                          |                                |
+|      | after the abort and its write erases the     |          |                                          |                                |
+|      | abort. The mirror case erases a SEQ_CNT      |          |                                          |                                |
+|      | update.                                      |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R2   | A register in a bank channel moves the read  | serious  | No pipeline register between the S2      | make model (pipeline model),   |
+|      | to S3 or the write to S6. A header four      |          | address logic or the S4 result registers | bench run test=lanes           |
+|      | cycles after another of its exchange then    |          | and the macro pins. The channels hold    |                                |
+|      | reads on the edge of that write, gets the    |          | repeaters and hold buffers only.         |                                |
+|      | old word, reports a false gap and clears a   |          |                                          |                                |
+|      | bitmap bit.                                  |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R3   | The LS_ACC to an RRQ or REC carries the ELS  | serious  | Each qualifier entry owns one reserved   | make model (message model),    |
+|      | exchange's OX_ID, not the aborted one, so it |          | ELS exchange ID from ELS_ID_BASE, and    | bench run test=recovery        |
+|      | matches no qualifier entry. Entries then     |          | replies are matched by that ID.          |                                |
+|      | live until R_A_TOV, and more than 32 aborts  |          |                                          |                                |
+|      | in 10 s overflow the table.                  |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R4   | The header lane asks for a REC in the cycle  | serious  | Only the second lane pushes actions, and | bench run test=queues          |
+|      | in which the scanner asks for an ABTS. The   |          | the header lane records the due action.  |                                |
+|      | single-port action queue takes one, neither  |          | Events pass a four-entry staging FIFO    |                                |
+|      | source can wait, and one request is lost.    |          | that takes two per cycle.                |                                |
+|      | The event queue fails in the same way.       |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R5   | After power-up the scanner reads unknown     | serious  | A 128-cycle sweep clears the state banks | bench run test=core_reset,     |
+|      | state words and issues ABTS for exchanges    |          | after each core reset, with cmd_ready    | four-state reset simulation    |
+|      | that were never opened. A core reset alone   |          | low, the scanner off and headers judged  |                                |
+|      | leaves 512 state words against a restarted   |          | as not open.                             |                                |
+|      | tick.                                        |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R6   | A register write with rst_n low is           | serious  | Core addresses are not acknowledged      | bench run test=core_reset,     |
+|      | acknowledged while the logic behind it is in |          | while the core is in reset or sweeping.  | bench run test=reg_reset       |
+|      | reset.                                       |          | Register-domain addresses are answered,  |                                |
+|      |                                              |          | and STATUS[0] shows the core reset.      |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R7   | Rounded down at a tick of 2^20 cycles,       | minor    | Timeout counts round up, expiry needs a  | bench run test=timeouts        |
+|      | E_D_TOV of 2 s becomes 1621 ticks and can    |          | tick difference above the limit, and the |                                |
+|      | expire at 1.9977 s, dropping a frame that    |          | expiry window is stated.                 |                                |
+|      | arrived within E_D_TOV.                      |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R8   | Bank channels of 14 um leave rows of 10 um   | serious  | Bank channels are at least 18 um wide.   | signoff --early (CI),          |
+|      | after the halos, too narrow for well taps,   |          |                                          | floorplan check (CI)           |
+|      | so 496 rows hold cells more than 30 um from  |          |                                          |                                |
+|      | a tap.                                       |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R9   | The qualifier table (12,000 cells) and both  | serious  | The qualifier table is placed in the     | floorplan check (CI)           |
+|      | lanes' merge and loops share a centre band   |          | west third beside the intake.            |                                |
+|      | of about 3,100 um2 of free area, at 68 to    |          |                                          |                                |
+|      | 80% utilization while the thirds sit near    |          |                                          |                                |
+|      | 20%.                                         |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R10  | Each macro clock pin draws 1.345 pJ per      | serious  | Each macro clock is gated by its port's  | full sign-off: power and ir    |
+|      | edge, 2.3 mW at 850 MHz. With the assumed    |          | access, and the bump array is derived    |                                |
+|      | macro power added, ungated macros give about |          | from the power figure of sign-off.       |                                |
+|      | 61 mW and a static drop near 3%.             |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R11  | With clk between the south macros the first  | minor    | A placeable slot of about 20 um in the   | clock slew check               |
+|      | clock buffer is 35.6 um away, and a BUFx2    |          | middle of each macro row, with clk and   |                                |
+|      | driver into 7.5 fF gives 47.8 ps at SS, over |          | the first clock buffer in the south      |                                |
+|      | the 45 ps clock slew limit.                  |          | slot.                                    |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R12  | The typical-only macros got the              | minor    | Macros take 0.90 early, 1.10 late fresh  | signoff --early (CI)           |
+|      | standard-cell derates (0.95 early, 1.1235    |          | and 1.177 late aged.                     |                                |
+|      | late) instead of 10%, so the constraint      |          |                                          |                                |
+|      | check fails on all ten macros.               |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S1   | A header every second cycle into one bank    | serious  | The header lane's bank is excluded only  | bench run test=lanes,          |
+|      | excluded that bank from the second lane in   |          | in its S2 cycle, and the cycles before   | make model (pipeline model)    |
+|      | every cycle, so a command for it waited as   |          | and after exclude only the same          |                                |
+|      | long as the stream lasted.                   |          | exchange. A command waits at most the    |                                |
+|      |                                              |          | burst of headers into its bank plus      |                                |
+|      |                                              |          | three cycles.                            |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S2   | An abort committed with all 32 qualifier     | serious  | An abort is committed only in the second | bench run test=abort_race      |
+|      | entries in use had no entry to match its     |          | lane with a free entry. Otherwise it     |                                |
+|      | late frames, so they were delivered.         |          | stays due in the state word and the      |                                |
+|      |                                              |          | exchange is not committed.               |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S3   | With the synchronizer asserting              | serious  | reset_sync asserts and releases          | bench run test=core_reset,     |
+|      | asynchronously, rst_n falling reached the    |          | synchronously, and every flop behind it  | bench run test=reg_reset       |
+|      | synchronously reset flops at different       |          | is reset from its output.                |                                |
+|      | edges. For one cycle some flops were in      |          |                                          |                                |
+|      | reset and others not, so valid bits and      |          |                                          |                                |
+|      | queue pointers disagreed.                    |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S4   | With the transmit side stalled, an ABORT     | serious  | Commands never push. ABORT only marks    | bench run test=queues          |
+|      | waited for an action slot and held cmd_ready |          | the abort due, and the scanner pushes    |                                |
+|      | low, so firmware could neither open nor      |          | the ABTS when a slot is free.            |                                |
+|      | close exchanges. With the event queue full,  |          |                                          |                                |
+|      | a reader waiting on a command deadlocked.    |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S5   | The second lane held off only above          | serious  | A second-lane op reserves its staging    | bench run test=queues          |
+|      | half-full staging. Up to three of its ops    |          | entry at issue, and header-lane events   |                                |
+|      | were in flight while header-lane events      |          | use only entries that are not reserved.  |                                |
+|      | filled the staging, and a second-lane event  |          |                                          |                                |
+|      | such as ABORT_COMMITTED was lost.            |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S6   | An entry freed when the first reply arrived  | serious  | An entry and its reserved ID are held    | bench run test=recovery,       |
+|      | was reused by a new abort, and a late reply  |          | until R_A_TOV after the last             | make model (message model)     |
+|      | to an earlier transmission on the same       |          | transmission, which bounds the life of   |                                |
+|      | reserved ID advanced the new recovery.       |          | any reply to it.                         |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+A fault is serious when it loses or corrupts frames, state or requests, or
+puts a sign-off limit out of reach. It is minor when it misses a limit or a
+check by a small margin.

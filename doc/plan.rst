@@ -1,0 +1,832 @@
+.. ======================================================================
+.. plan.rst  Recovery engine specification
+.. ======================================================================
+
+=============================
+Recovery engine specification
+=============================
+
+1. Function
+===========
+
+The recovery engine (``recovery_engine``) sits behind the receive path of a
+four-port 64GFC Fibre Channel HBA. It takes one received frame header per core
+cycle from the four ports, without backpressure, and returns a deliver, drop or
+hold verdict for each header 8 cycles later. It tracks 512 exchanges, detects
+SEQ_CNT gaps and duplicates, times out sequences and exchanges, drops late
+frames of aborted exchanges, and queues ABTS and REC requests for the transmit
+frame builder and events for firmware. A register port on a separate clock holds
+the configuration and the counters.
+
+The block is one flat ASAP7 design of about 50,000 standard cells and ten SRAM
+macros, clocked at 850 MHz (1.176 ns). It accepts 850 M headers/s, which covers
+the four ports at their minimum frame size (below 460 M headers/s) and bursts of
+back-to-back frames of one exchange. Headers and commands enter on the west
+edge, verdicts, actions and events leave on the east edge, and the register
+port and clocks are on the south edge.
+
+The block contains the units below. Cell counts are estimates at the planned
+window of 64 frames.
+
+====================  ======================  ============================================  =======
+Unit                  Module                  Function                                      Cells
+====================  ======================  ============================================  =======
+Intake                ``intake``              header and command registers, field decode,     3,000
+                                              exchange index
+Exchange tracker      ``exchange_tracker``    four banks, two lanes, forwarding, SEQ_CNT     17,000
+                                              window, verdict
+Timeout scanner       ``timeout_scanner``     sweep of the state banks, E_D_TOV and           2,000
+                                              R_A_TOV expiry
+Recovery qualifier    ``recovery_qualifier``  32 aborted exchanges in flops, match,          12,000
+                                              BA_ACC and LS_ACC progress
+Action builder        ``action_builder``      action queue, event staging and event queue     6,000
+Register port         ``register_port``       request/acknowledge slave, configuration,       6,000
+                                              counters, crossings
+Verdict output        ``verdict_output``      fixed delay to the east edge                    2,000
+Wrappers              ``sram_*``,             macros, clock gates, synchronizers                500
+                      ``clock_gate``,
+                      ``reset_sync``,
+                      ``sync_bit``
+====================  ======================  ============================================  =======
+
+All parameters are held in the package ``recovery_pkg``.
+
+
+2. Pipeline
+===========
+
+Every header passes the stages below. Cycle 0 is the cycle at whose end
+``hdr_valid`` is sampled high.
+
+=====  =========  =============================================================
+Cycle  Stage      Work
+=====  =========  =============================================================
+1      S1         header in the edge registers, field decode
+2      S2         exchange index, bank and row, read address sampled by the
+                  state and bitmap macros of the bank at the end of S2
+3      S3         unregistered macro read data merged with the results of
+                  earlier ops, qualifier match
+4      S4         one-cycle loop, new state and bitmap, verdict decided
+5      S5         S4 result registers drive the macro write pins, sampled at
+                  the end of S5
+6, 7   S6, S7     verdict carried east
+8      S8         verdict on the ``verdict_`` ports
+=====  =========  =============================================================
+
+The verdict latency is 8 cycles and does not vary with traffic. Each bank reads
+at the end of S2 and writes at the end of S5, so a header uses each port of its
+bank once. The macros register their inputs, and no pipeline register stands
+between the S2 address logic or the S4 result registers and the macro pins,
+because one would add a cycle and a forwarding case. The bank channels hold
+repeaters and hold buffers only.
+
+Two ops on one exchange are ordered by their S2 cycles. A result formed in S4
+is written at the end of S5, and a read and a write of one address on the same
+edge return the old word. The later op therefore gets the earlier result as
+follows, where d is the distance between their S2 cycles.
+
+=========  ================================================================
+d          Source of the earlier result
+=========  ================================================================
+1          the lane's own S4 result, through a 2:1 choice at the S4 input
+           whose select is a register computed in S3 (same lane only)
+2, 3       the S3 merge, from the S5 or S6 copy of either lane's result,
+           youngest first, by exchange index
+4 or more  the word read from the macro
+=========  ================================================================
+
+The one-cycle loop is the SEQ_CNT window logic of one exchange and nothing else.
+Ops of different lanes on one exchange are at least two cycles apart (section
+8), so the loop takes no result from the other lane.
+
+
+3. Exchange lookup
+==================
+
+An exchange is found by direct index, because the HBA assigns the local
+exchange IDs. The local ID of a header is OX_ID when F_CTL bit 23 (exchange
+context) is 1, since the frame then comes from the responder, and RX_ID
+otherwise. The local ID selects the state word as shown below.
+
+============  ==================  ==========================================
+Field         Bits of local ID    Use
+============  ==================  ==========================================
+index         [8:0]               one of 512 exchanges
+bank          [1:0]               state and bitmap bank 0 to 3
+row           [8:2]               row 0 to 127 in the bank
+tag           [15:9]              compared with the tag in the state word
+============  ==================  ==========================================
+
+A header matches its exchange when the state word is open, its port equals
+``hdr_port`` and its tag equals local ID [15:9]. A frame of a stale or foreign
+exchange therefore finds no match. Commands use ``cmd_exchange_id`` and
+``cmd_port`` in the same way.
+
+
+4. State and bitmap words
+=========================
+
+Each exchange has one 64-bit state word in its state bank, laid out as below.
+
+=======  ================  ====================================================
+Bits     Field             Meaning
+=======  ================  ====================================================
+63       open              exchange opened by command
+62:61    port              port of the exchange
+60:54    tag               local ID [15:9]
+53       seq_active        a sequence is being tracked
+52:45    seq_id            SEQ_ID of that sequence
+44:29    base              SEQ_CNT at bit 0 of the bitmap
+28:13    high              highest SEQ_CNT received in the sequence
+12       count_only        the sequence has left the window
+11       gap               some frame below high is missing
+10:9     recovery          0 NONE, 1 ABORT_DUE, 2 ABORTED
+8        idle_reported     EXCHANGE_IDLE raised since the last activity
+7:0      last              tick of the last write
+=======  ================  ====================================================
+
+The bitmap word of an exchange is ``SEQ_WINDOW`` bits wide, and bit i is set
+when frame base + i has been received. Bitmap banks are not cleared, because a
+bitmap word is read only while its state word has an active sequence, and a new
+sequence writes it whole.
+
+
+5. Verdict rules
+================
+
+A header is classed by its R_CTL as shown below.
+
+===============  ===============================================================
+Class            R_CTL
+===============  ===============================================================
+BA_ACC           0x84
+ELS reply        0x23 (LS_ACC or LS_RJT, which the header does not tell apart)
+Data-like        R_CTL[7:4] = 0x0 (device data) or 0x2 (extended link data)
+Control          any other value (other basic link services 0x8x, link
+                 control 0xCx and the rest)
+===============  ===============================================================
+
+The verdict is decided in S4 by the first rule below that applies.
+
+=====  =========================================  =========  ============  ===================================
+Rule   Header                                     Verdict    Reason        Effect
+=====  =========================================  =========  ============  ===================================
+1      ``hdr_crc_ok`` low                         DROP       CRC_ERROR     none
+2      ELS reply with F_CTL[23] = 1 and OX_ID =   DELIVER    CONTROL       entry i from REC_SENT to QUALIFIED
+       ELS_ID_BASE + i, for a valid entry i on                             with REC_REPLY_RECEIVED, else none
+       the header's port
+3      matches a valid qualifier entry (port      DELIVER    CONTROL       entry from ABTS_SENT to REC_DUE,
+       and local ID), BA_ACC with the entry in                             BA_ACC_RECEIVED
+       ABTS_SENT
+3      matches a valid qualifier entry, any       DROP       ABORTED       none
+       other header
+4      reset sweep active in S2, or no matching   DELIVER    NOT_TRACKED   none
+       exchange
+5      exchange with recovery ABORTED             DROP       ABORTED       none
+6      control class                              DELIVER    CONTROL       none
+7      data-like                                  section 6  section 6     state and bitmap written
+=====  =========================================  =========  ============  ===================================
+
+Rules 1 to 6 write no state. Under rule 7 each write sets the last activity
+tick and clears ``idle_reported``. A header raises at most one event. An
+exchange in ABORT_DUE is still tracked under rule 7, because it is not
+committed yet.
+
+The qualifier match is made in S3. An entry allocated at the end of an op's S4
+is seen by headers whose S3 comes later. An entry advances at the end of the
+header's S4 only if it is still valid and in the state that the rule names, and
+a free of the same entry in that cycle wins (section 10). The verdict and the
+event follow the match seen in S3.
+
+
+6. SEQ_CNT window and count-only fallback
+==========================================
+
+The window is the sizing parameter ``SEQ_WINDOW`` (W below). It is 64 as
+planned, pending the cell count of the first synthesis. Values from 32 to 128
+are accepted, and above 64 each bank needs two bitmap macros and the design is
+reviewed again. The count and the choice are recorded at the first synthesis.
+Sequences longer than the window fall back to count-only tracking.
+
+Let s be the state word, m the bitmap word, q the SEQ_ID and c the SEQ_CNT of
+the header. A new sequence starts when seq_active is 0 or seq_id differs from
+q. Otherwise the offset off = (c - base) mod 2\ :sup:`16` is used while
+count_only is 0, and the step d = (c - high) mod 2\ :sup:`16` once it is 1.
+All comparisons below are unsigned, and 0x8000 or more counts as negative.
+
+=================  ==========================  ================  ==============  ==============================================
+Mode               Condition                   Verdict           Reason          Update and event
+=================  ==========================  ================  ==============  ==============================================
+new sequence       seq_active 0 or seq_id      DELIVER           IN_ORDER        seq_active 1, seq_id q, base and high c,
+                   differs                                                       count_only 0, gap 0, m = 1.
+                                                                                 SEQUENCE_ABANDONED if the old sequence was
+                                                                                 active with gap set
+window             off >= 0x8000 (before       DROP              DUPLICATE       no write, DUPLICATE_FRAME
+                   base)
+window             off < W and m[off] = 1      DROP              DUPLICATE       no write, DUPLICATE_FRAME
+window             off < W and m[off] = 0      DELIVER if off    IN_ORDER,       m[off] set, high = c if off > high - base,
+                                               is the lowest     else            gap set if m has a zero below high - base
+                                               zero bit of m,    OUT_OF_ORDER
+                                               else HOLD
+window             W <= off < 0x8000           DELIVER if m is   IN_ORDER,       count_only 1, high c, gap kept when
+                                               all ones and      else            delivered, else set. WINDOW_FALLBACK
+                                               off = W, else     COUNT_ONLY
+                                               HOLD
+count-only         d = 1                       DELIVER if gap    IN_ORDER,       high c
+                                               is 0, else HOLD   else
+                                                                 COUNT_ONLY
+count-only         d = 0 or d >= 0x8000        HOLD              COUNT_ONLY      last activity only
+count-only         2 <= d < 0x8000             HOLD              COUNT_ONLY      high c, gap 1
+=================  ==========================  ================  ==============  ==============================================
+
+The window does not slide. Frames of a sequence beyond the first W are counted
+only, and a sequence that reached the end of the window without a gap stays in
+order.
+
+
+7. Commands
+===========
+
+Firmware opens, closes and aborts exchanges through the command port. Commands
+run in the second lane (section 8) and wait only for a bank slot, not for the
+action or event queues.
+
+=========  =================================================================
+Opcode     Effect on the state word of the exchange
+=========  =================================================================
+0          none, the command is accepted and ignored
+1 OPEN     open 1, port and tag from the command, recovery NONE, last
+           activity now, all other fields 0. Any earlier word is replaced.
+2 CLOSE    cleared to 0 if the exchange matches (open, port and tag), else
+           no effect. A qualifier entry of the exchange stays.
+3 ABORT    recovery set to ABORT_DUE if the exchange matches and recovery
+           is NONE, else no effect. Nothing is pushed.
+=========  =================================================================
+
+The command buffer holds one accepted command. ``cmd_ready`` is high when the
+core is out of reset, the reset sweep has ended and the buffer is empty. A
+command accepted in cycle a issues in the first cycle from a + 1 on in which
+the bank rule of section 8 admits it, and that cycle is its S2. It then
+takes effect for the headers whose S2 comes later.
+
+
+8. Second lane
+==============
+
+8.1 Ops and priority
+--------------------
+
+The commands, the timeout scanner and the qualifier table share a second lane
+that issues at most one op per cycle. All second-lane ops run through S2 to S4,
+and their pushes come from the S4 results. The second lane reads and writes the
+state banks only, not the bitmap banks. Its ops are listed below in order of
+priority. In each cycle the first op that its bank rule and its reservations
+admit is issued.
+
+========  ==============================  =============================  ===================
+Op        Work                            Bank access                    Reserves at issue
+========  ==============================  =============================  ===================
+CMD_*     waiting OPEN, CLOSE or ABORT    state bank of the exchange     nothing
+QEXPIRE   lowest expired qualifier entry  none                           one event entry
+QSEND     lowest REC_DUE qualifier entry  none                           one action slot
+SCAN      next exchange of the sweep      state bank of the exchange     one action slot and
+                                                                         one event entry
+========  ==============================  =============================  ===================
+
+SCAN issues at most once every 4 cycles (``SCAN_INTERVAL``). An entry with a
+QSEND or QEXPIRE in flight is not picked again until that op's S4. A
+reservation that S4 does not use is released.
+
+8.2 Bank rule
+-------------
+
+In its S2 cycle a second-lane op that reads a state bank must not use the bank
+that the header in S2 reads, since each bank has one read port. It may use that
+bank in the cycles before and after, but not for the exchange index of the
+header in S1, which reads in the next cycle, or of the header in S3, which read
+in the previous cycle. The rule counts any valid header, whatever its class.
+Two ops of different lanes on one exchange are therefore at least two cycles
+apart, and the S3 merge forwards between them. Writes follow reads by 3 cycles
+in both lanes, so the two lanes do not meet on a write port.
+
+8.3 Command wait bound
+----------------------
+
+A waiting command is held off in a cycle only when the header in S2 reads its
+bank, or the header in S1 or S3 belongs to its exchange. A header of another
+exchange in that bank covers one cycle, and a header of the command's own
+exchange covers three (its S1, S2 and S3 cycles). Call a burst a run of headers
+into the bank that covers every cycle from the first to the last. The wait then
+lasts at most the burst from the first to the last header's S2, plus one cycle
+at each end for a header of the command's own exchange, plus the issue cycle,
+which is the length of the burst plus three cycles. Commands have the first
+priority in the second lane, so no other op delays them.
+
+The ports deliver fewer than 460 M headers/s against 850 M cycles/s, so on
+average more than 45% of cycles carry no header at all, and a burst lasts only
+as long as the receive buffers release back-to-back frames into one bank.
+Firmware sees the wait only as ``cmd_ready`` held low. A command is not dropped
+and no error is reported.
+
+8.4 Timeout scanner
+-------------------
+
+The scanner visits the exchanges in the order row 0 bank 0, row 0 bank 1, row
+0 bank 2, row 0 bank 3, row 1 bank 0, and so on. When the bank rule blocks the
+next target, the scanner waits for it and skips nothing. A sweep of the 512
+exchanges takes at least 2,048 cycles (2.41 us). It takes longer while
+headers, commands or qualifier ops hold it off, and it stops while the action
+queue or the event staging has no room or ``CONTROL[0]`` is 0.
+
+A SCAN op acts on the merged state word as follows.
+
+=====================================================  =====================================================
+State                                                  Action
+=====================================================  =====================================================
+not open                                               none
+recovery ABORT_DUE, or recovery NONE with              abort commit if a qualifier entry is free (section
+seq_active, gap and E_D_TOV expired                    10.3), else recovery ABORT_DUE (written only if it
+                                                       changed) and the reservations released
+recovery NONE, idle_reported 0 and R_A_TOV expired     idle_reported 1, EXCHANGE_IDLE
+=====================================================  =====================================================
+
+
+9. Timeouts
+===========
+
+Timeouts are specified in time and converted to cycles and ticks in
+``recovery_pkg``, so that the RTL, the reference model and the testbench take
+their counts from one place and a change of clock needs no other edit. This
+follows *Same Design, New Node*, section 4 (counters derived from time). Each
+count is rounded up, as that paper's Appendix E does for a minimum wait,
+because a timeout must not expire before its time. A latency limit, by
+contrast, rounds down.
+
+The package values are derived below.
+
+=============  =========  ========================  ====================
+Quantity       Specified  Conversion                Value
+=============  =========  ========================  ====================
+core period    850 MHz    1 / 850 MHz to 1 ps           1.176 ns
+tick           40 ms      ceil(40 ms / 1.176 ns)    34,013,606 cycles
+E_D_TOV        2 s        ceil(2 s / tick)          50 ticks
+R_A_TOV        10 s       ceil(10 s / tick)         250 ticks
+=============  =========  ========================  ====================
+
+The tick as built is 34,013,606 x 1.176 ns = 40.000001 ms, so 50 and 250
+ticks are at least 2 s and 10 s. These values are the reset values of the
+registers TICK_CYCLES, E_D_TOV and R_A_TOV, which a testbench can lower for
+short timeouts. TICK_CYCLES below 1,024 is taken as 1,024.
+
+An 8-bit tick counter advances every TICK_CYCLES cycles. Each state write keeps
+the tick in ``last``, and each qualifier transmission keeps it in the entry.
+A limit L has expired when (now - last) mod 256 > L. The activity lies within
+tick ``last``, so with a tick of T the expiry is seen more than L x T after the
+activity and no later than (L + 1) x T plus the wait for the scanner's next
+visit. At the reset values an E_D_TOV expiry falls between 2.000 s and 2.040 s
+after the last frame, and an R_A_TOV expiry between 10.000 s and 10.040 s after
+the last activity, in both cases plus up to one sweep.
+
+The difference is taken modulo 256, so an expiry is visible only while it runs
+from L + 1 to 255, which is 255 - L ticks (205 ticks for E_D_TOV and 5 ticks,
+or 200 ms, for R_A_TOV at the reset values). If the scanner is held off for
+longer, the expiry is seen one wrap of 256 ticks later. A timeout can then
+come late but not early. A limit of 255 does not expire. For short timeouts
+the span of 255 - L ticks must cover a sweep, which at the shortest tick of
+1,024 cycles allows L up to 253 while the scanner is not held off.
+
+
+10. Recovery
+============
+
+10.1 Qualifier table
+--------------------
+
+The recovery qualifier table holds 32 aborted exchanges in flops. Each entry
+holds a valid bit, a state, the port, the 16-bit local ID of the exchange, the
+tick of its last transmission and an in-flight bit. Each header is matched
+against it in S3. The entry states are listed below.
+
+===========  ======================================  ==========================================
+State        Entered on                              Left on
+===========  ======================================  ==========================================
+ABTS_SENT    abort commit, ABTS pushed               BA_ACC (to REC_DUE), or expiry
+REC_DUE      BA_ACC on the entry                     QSEND (to REC_SENT), or expiry
+REC_SENT     QSEND, REC pushed                       ELS reply on the reserved ID (to
+                                                     QUALIFIED), or expiry
+QUALIFIED    ELS reply on the reserved ID            expiry
+===========  ======================================  ==========================================
+
+The transmission tick is set at the commit (ABTS) and again at QSEND (REC). An
+entry has expired when (now - tick) mod 256 > R_A_TOV, and QEXPIRE then frees
+the lowest expired entry and raises RECOVERY_DONE, with outcome 1 if the entry
+was QUALIFIED and 0 otherwise. A CLOSE of the exchange does not free its entry.
+If a header's advance and a QEXPIRE free meet on one entry in one cycle, the
+free wins.
+
+10.2 Reserved ELS exchange IDs
+------------------------------
+
+The RRQ or REC that an entry starts is an ELS in a new exchange, so its reply
+carries the ELS exchange's OX_ID and not the aborted one. Entry i therefore
+owns the exchange ID ELS_ID_BASE + i, which the REC action carries, and a reply
+with F_CTL[23] = 1 and that OX_ID on the entry's port is matched by rule 2. The
+32 IDs from ELS_ID_BASE (reset value 0xFFC0) are reserved and must not be
+opened as exchanges.
+
+An entry and its reserved ID are held until R_A_TOV has passed since the last
+transmission. R_A_TOV bounds the life of a frame in the fabric, so no reply to
+that transmission can arrive after the entry is freed, and a late LS_ACC cannot
+advance the recovery of the next exchange that uses the entry.
+
+10.3 Abort commit
+-----------------
+
+An abort is marked due by an ABORT command (recovery ABORT_DUE) or found by the
+scanner on a gap whose E_D_TOV has expired. It is committed only by a SCAN op
+and only when a qualifier entry is free at that op's S4. The commit allocates
+the lowest free entry in ABTS_SENT with the port, the local ID (tag, row and
+bank) and the current tick, writes recovery ABORTED, pushes an ABTS action and
+raises ABORT_COMMITTED. When no entry is free the abort stays due in the state
+word and the exchange is not committed, so its frames are still judged normally
+and no ABTS is sent. The scanner tries again at its next visit. No exchange is
+committed without an entry, so each late frame of a committed exchange is
+matched.
+
+Let C be the S4 cycle of the commit op. The commit cycle is K = C - 3. Headers
+of the exchange sampled in cycle K or earlier are judged normally, and those
+sampled after K are dropped with reason ABORTED, first by rule 3 and, once the
+entry is freed, by rule 5. No header of the exchange is sampled in cycles K - 2
+to K, because the commit op waits for such headers under the bank rule. The
+verdicts of the exchange thus change once, at K. While the scanner is enabled
+and slots and entries are free, K falls within one sweep of the abort becoming
+due.
+
+
+11. Actions and events
+======================
+
+11.1 Formats
+------------
+
+Actions are 256-bit words for the transmit frame builder, and events are
+64-bit words for firmware. Their bit layouts and type codes are given in the
+interface specification. The sources of each type are listed below.
+
+===================  ========  =============  ==================================================
+Type                 Word      Source         Raised when
+===================  ========  =============  ==================================================
+ABTS                 action    SCAN           abort commit
+REC                  action    QSEND          an entry in REC_DUE is served
+ABORT_COMMITTED      event     SCAN           abort commit
+EXCHANGE_IDLE        event     SCAN           R_A_TOV expired on an idle exchange
+RECOVERY_DONE        event     QEXPIRE        a qualifier entry is freed
+BA_ACC_RECEIVED      event     header lane    rule 3, BA_ACC on an entry in ABTS_SENT
+REC_REPLY_RECEIVED   event     header lane    rule 2, reply on an entry in REC_SENT
+DUPLICATE_FRAME      event     header lane    duplicate or frame before base
+SEQUENCE_ABANDONED   event     header lane    new sequence while the old one had a gap
+WINDOW_FALLBACK      event     header lane    a frame beyond the window
+===================  ========  =============  ==================================================
+
+An ABTS carries the SEQ_ID and highest SEQ_CNT of the exchange's last
+sequence. A REC carries the entry's reserved ELS exchange ID. The frame builder
+forms D_ID, S_ID and the remote exchange ID from its exchange context.
+Events from the header lane carry the header's SEQ_ID and SEQ_CNT, and events
+from the second lane carry the state word's seq_id and high.
+
+11.2 Queues
+-----------
+
+The action queue is a single-port 64 x 256 macro with an output register. Only
+the second lane pushes actions, at most one per cycle, and the header lane
+records a due action in the state word (ABORT_DUE) or the qualifier entry
+(REC_DUE) for the second lane to issue. Push and pop alternate when both are
+pending.
+
+Events pass a four-entry staging FIFO that accepts up to two events per cycle,
+one from each lane, and then the 128-entry event queue with an output register.
+A second-lane op that may push reserves its action slot and its staging entry
+when it issues. The push uses the reservation, so a second-lane event or action
+is not lost. Header-lane events take only free staging entries that are not
+reserved. When none is free the event is lost and counted in EVENTS_LOST, which
+saturates.
+
+11.3 Full queues
+----------------
+
+Commands do not push and do not wait on a queue. An ABORT only marks the abort
+due, and the scanner pushes its ABTS when a slot is free. The effect of full
+queues is listed below.
+
+=======================  ================================================================
+Condition                Effect
+=======================  ================================================================
+action queue full        SCAN and QSEND do not issue. Aborts stay due in the state word
+                         and REC_DUE entries wait. Headers and commands go on.
+event staging has no     SCAN and QEXPIRE do not issue. Expired entries stay valid,
+entry to reserve         which is safe, since they are only held longer.
+no free unreserved       a header-lane event is lost and EVENTS_LOST counts it. The
+staging entry            verdict is unaffected.
+=======================  ================================================================
+
+The event staging fills when the event queue is full and ``event_ready`` stays
+low, so a stalled firmware reader first loses header-lane events and then
+stops the scanner.
+
+
+12. Resets
+==========
+
+The core (``clk``) and the register port (``reg_clk``) have separate
+active-low resets, ``rst_n`` and ``reg_rst_n``. Each pin passes a
+``reset_sync`` of two flops on the domain's clock, which asserts and releases
+synchronously. Its output is a flop that changes at the second edge after the
+pin, and all logic behind it is reset synchronously from that flop, because no
+ASAP7 scan flop has an asynchronous reset. Assertion and release therefore
+reach all flops of the domain at the same edge. The clock must run while the
+pin is low, and the pin must stay low for at least two cycles of its clock. In
+``test_mode`` the raw pin replaces the synchronizer output.
+
+A core reset alone has the effects below. The register domain keeps running.
+
+- ``cmd_ready``, ``verdict_valid``, ``action_valid`` and ``event_valid`` are
+  low, and headers are ignored and get no verdict.
+- The pipeline, the qualifier table, the queues, the counters and the core
+  registers return to their reset values, and pending actions and events are
+  discarded.
+- After release, the four state banks are cleared by a sweep of 128 cycles on
+  all four write ports. During the sweep ``cmd_ready`` is low, the second lane
+  is off, and headers are judged as for an exchange that is not open.
+- Until the sweep ends, core register accesses wait without acknowledge,
+  register-domain addresses are answered, and STATUS[0] reads 1.
+
+A register-domain reset alone keeps ``reg_ack`` low while it lasts. The core
+keeps its configuration and its traffic. A core access in flight may complete
+in the core or not, and it is not acknowledged. Its address and write data are
+held in register-domain flops that are not reset, so a core write takes effect
+whole or not at all.
+
+
+13. Register map
+================
+
+The register port has 256 word addresses of 32 bits. The register domain
+answers its addresses in one or two ``reg_clk`` cycles, and core addresses
+cross to the core through a four-phase handshake. The map is grouped as below,
+and each register is specified in the interface specification.
+
+=============  ===============  ======================================================
+Addresses      Domain           Contents
+=============  ===============  ======================================================
+0x00 to 0x01   register         identifier and status
+0x10 to 0x16   core             configuration (scanner enable, tick, E_D_TOV, R_A_TOV,
+                                ELS_ID_BASE) and status (tick, qualifier entries)
+0x20 to 0x27   core             32-bit counters
+others         register         read 0, writes ignored
+=============  ===============  ======================================================
+
+Core registers reset with the core and keep their values through a
+register-domain reset.
+
+
+14. Memories
+============
+
+The ten macros come from the kit, each behind a wrapper. The kit has no 1R1W
+64 x 256 memory, so the action queue uses the single-port macro. The project
+writes a behavioural model of each macro, because the kit's models are stubs or
+have other ports.
+
+===============================  ========================  ====================  =============  =====  ======================
+Use                              Instances                 Macro                 Size (um)      Ports  Wrapper
+===============================  ========================  ====================  =============  =====  ======================
+sequence state, banks 0 to 3     ``u_state_bank[0..3]``    fakeregfile_128x64    8.36 x 33.60   1R1W   ``sram_state``
+SEQ_CNT bitmap, banks 0 to 3     ``u_bitmap_bank[0..3]``   fakeregfile_128x64    8.36 x 33.60   1R1W   ``sram_bitmap``
+event queue, 128 x 64            ``u_event_queue``         fakeregfile_128x64    8.36 x 33.60   1R1W   ``sram_event_queue``
+action queue, 64 x 256           ``u_action_queue``        fakeram7_64x256       33.25 x 46.80  1RW    ``sram_action_queue``
+===============================  ========================  ====================  =============  =====  ======================
+
+A read returns its word about 218 ps after the clock edge and holds it until
+the next read, and a read and a write of one address on the same edge return
+the old word. The read data is used unregistered within 100 um of the macro.
+Each macro clock pin is driven by a separate ``clock_gate``, enabled by that
+port's access, because the macro's Liberty charges 1.345 pJ on each clock edge
+(2.3 mW per clock pin at 850 MHz when free-running). The macro views are
+typical-only, so the figures that rest on them are estimates.
+
+Macro pins lie on the west edge of the macro on M4, and M1 to M4 are blocked
+over the whole macro. Macros are therefore placed in R0, MY, MX or R180 only,
+so that their pins stay on a vertical edge.
+
+
+15. Floorplan
+=============
+
+The first floorplan gives a core of about 179 x 119 um at 52% utilization and
+1.5:1 east-west (section 19.1). This is recomputed from the cell area of the
+first synthesis, and the outline is fixed at RTL freeze. The floorplan follows
+the data flow from west to east, as listed below.
+
+============  ============================================================================
+Region        Contents
+============  ============================================================================
+west third    header and command pins, intake and decode, the qualifier table beside the
+              intake, second-lane arbiter
+centre        four bank pairs, each a state macro (MY, pins east) facing its bitmap macro
+              (R0, pins west) across a channel of at least 18 um. Banks 0 and 1 are
+              flush with the north edge and banks 2 and 3 with the south edge, with a
+              placeable slot of about 20 um between the two pairs of each row. The band
+              of about 52 um between the rows holds the S3 merge and the S4 loops of
+              both lanes.
+east third    verdict output, action builder, the action and event queues near the east
+              edge with their pins facing the builder
+south edge    register port pins west of the south bank pairs, register logic and
+              crossings in the south-west corner, ``clk`` in the middle slot with the
+              first clock buffer within 20 um of it
+north edge    scan and test pins
+============  ============================================================================
+
+A bank channel of 18 um keeps rows of 14 um after the 2 um macro halos, which
+is wide enough for well taps. Placement keep-outs cover the macro halos and the
+mouths of the bank channels. The qualifier table sits in the west third
+because the centre band has no room for it beside both lanes.
+
+
+16. Clocking
+============
+
+16.1 Clocks
+-----------
+
+The block has two clocks, listed below with their SDC names.
+
+============  ========  =====================  ===========  ==========================
+SDC name      Port      Functional period      Shift        Relation
+============  ========  =====================  ===========  ==========================
+core_clk      clk       1.176 ns (850.3 MHz)   10 ns        asynchronous to reg_clk
+reg_clk       reg_clk   10 ns                  10 ns        asynchronous to core_clk
+============  ========  =====================  ===========  ==========================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in every
+mode. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of
+1.176 ns with ``set_false_path -hold``, because the handshake holds the
+crossing data stable, and not by a clock group. The clock tree has an
+insertion delay of at most 350 ps and a slew of at most 45 ps at SS. Above the
+leaf level it runs on M6 and M7 only, from a root near the centre. Data nets
+are held to a slew of 70 ps at SS and all nets to a fanout of 20. At most 25%
+of cells are SLVT, while LVT and RVT are free.
+
+16.2 Modes and derates
+----------------------
+
+Timing is signed off in the four modes below. SS is 0.63 V and 100 C, and FF is
+0.77 V and 0 C.
+
+=============  ==========  ===================  ==========  =====================================
+Mode           SDC         Late derate          Corners     Judges
+=============  ==========  ===================  ==========  =====================================
+func           functional  aged                 SS, TT, FF  setup at SS, aged hold at FF
+func_fresh     functional  fresh                SS, TT, FF  fresh hold at FF
+shift          scan shift  aged                 SS, TT, FF  shift setup and aged hold
+shift_fresh    scan shift  fresh                SS, TT, FF  fresh shift hold
+=============  ==========  ===================  ==========  =====================================
+
+The aging derate of 1.07 multiplies the late OCV derate on all cells, data and
+clock. The macro views are typical-only, so their cells carry the 10% derate
+required for such views in place of 5%. The derates are listed below.
+
+======================  =====  ==========  ======================
+Applies to              Early  Late fresh  Late aged
+======================  =====  ==========  ======================
+standard cells          0.95   1.05        1.05 x 1.07 = 1.1235
+macros (typical-only)   0.90   1.10        1.10 x 1.07 = 1.177
+nets                    0.95   1.05        1.05
+======================  =====  ==========  ======================
+
+One SDC file per mode family serves both ages through a mode variable.
+
+
+17. Power grid and IR budget
+============================
+
+Signals and clocks route on M2 to M7, and M8 and M9 carry only power. The grid
+has M1 and M2 rails, M5 straps that also reach the macros' M4 rails, via stacks
+through M6 and M7 that leave their tracks to the clock and the bitmap routes,
+and an M8 and M9 mesh.
+
+The block is fed at bump sites on its M9 straps, about 40 um apart in both
+directions for each rail, with the VDD and VSS sites offset by half a pitch.
+Each power source sits on the strap under a site. At the first outline this is
+4 x 3 = 12 sites per rail, and the sign-off power sources repeat the array of
+the final outline.
+
+Static IR drop is at most 2% of the supply on each rail. The assumed macro
+power is 3.0 mW for the 64 x 256 macro and 1.6 mW for each 128 x 64 macro,
+17.4 mW in all. Sign-off adds these figures to the power that the macros'
+Liberty gives, so the drop is judged at more than the assumed macro power. The
+19 macro clock pins would draw about 44 mW free-running, which is why each is
+gated.
+
+
+18. Test
+========
+
+Every flop is on one of 16 scan chains, driven from ``scan_in[15:0]`` and
+read on ``scan_out[15:0]``. A chain holds at most 500 flops, stays within one
+clock domain and does not end on the first stage of a synchronizer. The
+``reg_clk`` flops take one chain and the core flops the other fifteen, which
+hold up to 7,500 flops, and the count is checked at the first synthesis. Flops
+are swapped to SDFH cells after the floorplan and stitched by location after
+the first global placement. The scan outputs are tied low in the RTL until the
+chains are stitched.
+
+Clock gates are ICGs behind ``clock_gate``, with ``scan_en`` as the test
+enable. ``test_mode`` is static in test and bypasses the reset synchronizers,
+so that the resets come straight from ``rst_n`` and ``reg_rst_n``. The macros
+are outside the chains. A project script shifts a pattern through each chain in
+simulation. Shift runs at 100 MHz, so a full chain loads in 5 us.
+
+
+19. Sizes and margins
+=====================
+
+19.1 Core area
+--------------
+
+The core area of the first floorplan is derived below.
+
+=========================================================  ===============
+Item                                                       Value
+=========================================================  ===============
+standard cells, 50,000 at 0.125 um2                        6,250 um2
+with clock tree and repair buffers                         about 7,000 um2
+nine 128 x 64 macros, 9 x 8.36 x 33.60 um                  2,528 um2
+one 64 x 256 macro, 33.25 x 46.80 um                       1,556 um2
+core at 52% utilization, (7,000 + 4,084) / 0.52            21,300 um2
+outline at 1.5:1 east-west                                 179 x 119 um
+centre band between the macro rows, 119 - 2 x 33.60        about 52 um
+=========================================================  ===============
+
+Utilization counts cells, taps and macros over the core. The figures are
+estimates until the first synthesis.
+
+19.2 Pins per edge
+------------------
+
+The pin counts per edge are listed below.
+
+==========  ==================================================  =====  ========  ===========
+Edge        Interfaces                                          Pins   Length    Pitch
+==========  ==================================================  =====  ========  ===========
+west        headers (208), commands (22)                        230    119 um    0.52 um
+east        verdicts (20), actions (258), events (66)           344    119 um    0.35 um
+south       register port (75), clocks and resets (4)           79     179 um    2.3 um
+north       scan and test (34)                                  34     179 um    5.3 um
+==========  ==================================================  =====  ========  ===========
+
+19.3 Latency and throughput
+---------------------------
+
+The verdict latency is 8 cycles (9.41 ns) against the limit of 10 cycles
+(11.76 ns), a margin of 2 cycles. The pipeline takes one header per cycle, so
+the throughput is 1.0 header per cycle against an offered rate of below 0.54.
+
+19.4 Cycle budgets at SS aged
+-----------------------------
+
+The one-cycle loop and the macro read path are the critical paths. Their budgets
+at SS with the aged derates are derived below.
+
+================================================  ===========
+Item                                              Value
+================================================  ===========
+clock period                                      1,176 ps
+less setup uncertainty                            35 ps
+usable per cycle                                  1,141 ps
+same, as fresh SS standard-cell delay (/ 1.1235)  1,016 ps
+macro clock to output, 218 ps x 1.177             257 ps
+left after the macro read in S3                   884 ps
+same, as fresh SS standard-cell delay (/ 1.1235)  787 ps
+================================================  ===========
+
+The one-cycle loop runs from the S4 result registers through the window logic
+of one exchange and the 2:1 choice back to them, and it must fit its register
+overhead and logic in 1,141 ps. The S3 path starts at the macro clock and must
+fit the route from the macro, the merge with the older results and the setup of
+the S4 input registers in 884 ps.
+
+At the ports the launch clock's insertion delay of up to 350 ps comes out of
+the output budgets. The verdict outputs, with 590 ps outside, leave
+1,176 - 590 - 35 - 350 = 201 ps for the last register and the route to the pin,
+so the verdict registers sit at the east edge. At FF the input hold check sees
+the clock latency of the edge registers against an input delay of 0 ps, so the
+input paths take hold buffers of about that latency.
+
+19.5 Power
+----------
+
+The macros are assumed at 17.4 mW (section 17). With the clocks gated, a
+header every cycle clocks four macro ports (state and bitmap, read and write),
+about 4 x 2.3 = 9.2 mW of macro clock power, and the real rate of below 0.54
+headers per cycle halves this. The core power comes from the activity of the
+testbench workload run at sign-off.
