@@ -1,0 +1,16 @@
+#------------------------------------------------------------------------------
+# flow.mk -- tool commands of the flow
+#------------------------------------------------------------------------------
+
+THREADS      := 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Synthesis reads its settings from the environment.
+SYNTHESIZE = SYNTH_TOP=recovery_engine SYNTH_OUT=$(BUILD)/synth SYNTH_RTL="$(RTL)" \
+             SYNTH_SDC=constraints/func.sdc gatesyn tools/synth.tcl
+
+# Every layout stage is one script in one session.
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# Messages that fail a stage: constraints that match nothing or can't be run.
+FAILURES = 'STA-[0-9]+.*(not found|there is no|unknown)|SDC-002|^Error|ERROR'
