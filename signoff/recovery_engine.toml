@@ -46,3 +46,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Scan ports in the functional modes: 40% of their chain's clock each way
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "func_fresh"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]

@@ -1,0 +1,18 @@
+#------------------------------------------------------------------------------
+# ci.mk -- checks run on every landing
+#------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/recovery_engine.toml
+CI_CHECKS      = lock,design,bench
+
+.PHONY: ci ci-function ci-early
+
+# Function first, then the flow through placement, its equivalence with the
+# RTL, the early sign-off of the placed design and the floorplan targets.
+ci: ci-function place equiv ci-early check-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
+
+ci-early: $(BUILD)/place/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early

@@ -1,0 +1,60 @@
+#------------------------------------------------------------------------------
+# pdn.tcl -- power grid from rails to the M9 mesh
+#------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/checks.tcl
+set stage $build/pdn
+file mkdir $stage
+
+foreach lib $liberty_files { read_liberty $lib }
+read_db $build/scan_swap/scan_swap.odb
+
+#------------------------------------------------------------------------------
+# Supplies
+#------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+#------------------------------------------------------------------------------
+# Core grid
+#------------------------------------------------------------------------------
+
+# M6 and M7 carry only the via stacks between M5 and M8, so that their tracks
+# stay free for the clock trunks and the bitmap routes.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Stacked cuts at the default pitch break the V6 spacing rule.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# M8 to M9 cuts at the default pitch break the GDS wire rule.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+#------------------------------------------------------------------------------
+# Macro grid
+#------------------------------------------------------------------------------
+
+# The SRAM supply pins are M4 rails across each macro; the core M5 straps
+# cross them and drop vias onto them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen -failed_via_report $stage/failed_vias.rpt
+
+#------------------------------------------------------------------------------
+# Checks and checkpoint
+#------------------------------------------------------------------------------
+
+check_supplies $stage 1
+
+write_db $stage/pdn.odb
+write_def $stage/pdn.def
