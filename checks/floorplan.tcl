@@ -1,0 +1,362 @@
+#------------------------------------------------------------------------------
+# floorplan.tcl -- placed design against the floorplan and scan targets
+#------------------------------------------------------------------------------
+
+foreach name {CHECK_DEF CHECK_CHAINS CHECK_SDC BUILD PLATFORM_DIR} {
+    if {![info exists ::env($name)]} { error "floorplan: environment variable $name is not set" }
+}
+foreach name {CHECK_DEF CHECK_CHAINS CHECK_SDC} {
+    if {![file readable $::env($name)]} { error "floorplan: cannot read $::env($name)" }
+}
+
+source flow/settings.tcl
+
+#------------------------------------------------------------------------------
+# Limits
+#------------------------------------------------------------------------------
+
+set utilization_range {48.0 56.0}
+set aspect_target     1.5
+set aspect_tolerance  0.01
+set halo_um           2.0
+set channel_min_um    18.0
+set row_min_um        14.0
+set chain_max_flops   500
+set top_signal_layer  7
+
+set orientations {state MY bitmap R0 event_queue R0 action_queue R0}
+set pin_edges {
+    hdr_*      west
+    cmd_*      west
+    verdict_*  east
+    action_*   east
+    event_*    east
+    reg_*      south
+    clk        south
+    rst_n      south
+    scan_*     north
+    test_mode  north
+}
+
+#------------------------------------------------------------------------------
+# Design
+#------------------------------------------------------------------------------
+
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set failures 0
+proc judge {item value limit pass} {
+    global failures
+    set verdict [expr {$pass ? "PASS" : "FAIL"}]
+    if {!$pass} { incr failures }
+    puts [format "floorplan: %-34s %-30s %-20s %s" $item $value $limit $verdict]
+}
+
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+proc overlaps {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+          && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+proc box {rect} { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }
+
+#------------------------------------------------------------------------------
+# Outline and utilization
+#------------------------------------------------------------------------------
+
+set rectangle [[$block getDieAreaPolygon] isRect]
+judge "outline" [expr {$rectangle ? "rectangle" : "polygon"}] "rectangle" $rectangle
+
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+set low         [expr {$aspect_target * (1 - $aspect_tolerance)}]
+set high        [expr {$aspect_target * (1 + $aspect_tolerance)}]
+judge "core aspect (east-west)" \
+    [format "%.4f (%.3f x %.3f um)" $aspect $core_width $core_height] \
+    [format "%.3f to %.3f" $low $high] [expr {$aspect >= $low && $aspect <= $high}]
+puts [format "floorplan: %-34s %.4f (%.3f x %.3f um)" "die aspect" \
+    [expr {double([$die dx]) / [$die dy]}] [um [$die dx]] [um [$die dy]]]
+
+# Cells, taps and macros over the core; fill and decap are not counted.
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100 * $used / ($core_width * $core_height)}]
+lassign $utilization_range low high
+judge "utilization" [format "%.1f %%" $utilization] "$low to $high %" \
+    [expr {$utilization >= $low && $utilization <= $high}]
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {(state|bitmap)_bank\\?\[(\d+)\\?\]} $name -> kind bank]} {
+        dict set macros $kind$bank $inst
+    } elseif {[regexp {(event_queue|action_queue)} $name -> kind]} {
+        dict set macros $kind $inst
+    } else {
+        judge "macro $name" "no role" "state, bitmap or queue" 0
+    }
+}
+judge "macro count" [dict size $macros] 10 [expr {[dict size $macros] == 10}]
+
+dict for {key inst} $macros {
+    regsub {\d+$} $key {} kind
+    set orient [$inst getOrient]
+    set wanted [dict get $orientations $kind]
+    judge "orientation $key" $orient $wanted [expr {$orient eq $wanted}]
+}
+
+# Each state macro faces its bitmap macro across the channel to its east.
+foreach bank {0 1 2 3} {
+    if {![dict exists $macros state$bank] || ![dict exists $macros bitmap$bank]} {
+        judge "channel $bank" "missing macro" ">= $channel_min_um um" 0
+        continue
+    }
+    set state  [box [[dict get $macros state$bank] getBBox]]
+    set bitmap [box [[dict get $macros bitmap$bank] getBBox]]
+    set facing [expr {min([lindex $state 3], [lindex $bitmap 3]) - max([lindex $state 1], [lindex $bitmap 1])}]
+    set width  [um [expr {[lindex $bitmap 0] - [lindex $state 2]}]]
+    judge "channel $bank" [format "%.3f um, facing %.3f um" $width [um $facing]] \
+        ">= $channel_min_um um" [expr {$facing > 0 && $width >= $channel_min_um}]
+}
+
+# Rows are cut at the macro halos, so every short segment lies beside a macro.
+set short {}
+set shortest ""
+foreach row [$block getRows] {
+    set length [um [[$row getBBox] dx]]
+    if {$length < $row_min_um} { dict incr short [format "%.3f um at x = %.3f um" $length [um [[$row getBBox] xMin]]] }
+    if {$shortest eq "" || $length < $shortest} { set shortest $length }
+}
+set count [tcl::mathop::+ 0 {*}[dict values $short]]
+judge "shortest row" [format "%.3f um" $shortest] ">= $row_min_um um" [expr {$count == 0}]
+judge "rows under $row_min_um um" $count 0 [expr {$count == 0}]
+dict for {place rows} $short { puts "floorplan:   $rows rows of $place" }
+
+#------------------------------------------------------------------------------
+# Keep-outs
+#------------------------------------------------------------------------------
+
+set halo [expr {round($halo_um * $dbu)}]
+set keepouts {}
+dict for {key inst} $macros {
+    lassign [box [$inst getBBox]] x0 y0 x1 y1
+    lappend keepouts [list "halo of $key" [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]]
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} continue
+    lappend blockages [box [$blockage getBBox]]
+    lappend keepouts [list "placement blockage" [lindex $blockages end]]
+}
+
+# Every channel mouth, on the side that faces the centre band, is covered.
+foreach bank {0 1 2 3} {
+    if {![dict exists $macros state$bank] || ![dict exists $macros bitmap$bank]} continue
+    lassign [box [[dict get $macros state$bank] getBBox]] x0 y0 x1 y1
+    set left  [expr {$x1 + $halo}]
+    set right [expr {[[[dict get $macros bitmap$bank] getBBox] xMin] - $halo}]
+    set edge  [expr {([$core yMax] - $y1) < ($y0 - [$core yMin]) ? $y0 : $y1}]
+    set open [expr {$right - $left}]
+    foreach rect $blockages {
+        lassign $rect bx0 by0 bx1 by1
+        if {$by0 >= $edge || $by1 <= $edge || $bx0 >= $right || $bx1 <= $left} continue
+        set open [expr {min($open, max(0, $bx0 - $left) + max(0, $right - $bx1))}]
+    }
+    judge "mouth keep-out $bank" [format "%.3f um of %.3f um open" [um $open] [um [expr {$right - $left}]]] \
+        "0 um open" [expr {$open == 0}]
+}
+
+# Taps and end caps stand at every row end, the channel rows included.
+set intruders {}
+set halo_cells 0
+set blockage_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    set cell [box [$inst getBBox]]
+    foreach keepout $keepouts {
+        lassign $keepout kind rect
+        if {[overlaps $cell $rect]} {
+            if {[string match halo* $kind]} { incr halo_cells } else { incr blockage_cells }
+            lappend intruders "[$inst getName] in $kind"
+            break
+        }
+    }
+}
+judge "cells in macro halos" $halo_cells 0 [expr {$halo_cells == 0}]
+judge "cells in placement blockages" $blockage_cells 0 [expr {$blockage_cells == 0}]
+foreach line [lrange $intruders 0 4] { puts "floorplan:   $line" }
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+set misplaced {}
+set unmatched {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr pin_count
+    set wanted ""
+    foreach {pattern edge} $pin_edges {
+        if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge }
+    }
+    if {$wanted eq ""} {
+        lappend unmatched $name
+        continue
+    }
+    set pin [$bterm getBBox]
+    set edges {}
+    if {[$pin xMin] <= [$die xMin]} { lappend edges west }
+    if {[$pin xMax] >= [$die xMax]} { lappend edges east }
+    if {[$pin yMin] <= [$die yMin]} { lappend edges south }
+    if {[$pin yMax] >= [$die yMax]} { lappend edges north }
+    if {[llength [$bterm getBPins]] == 0 || $wanted ni $edges} { lappend misplaced "$name on {$edges}, wanted $wanted" }
+}
+judge "pins off their edge" "[llength $misplaced] of $pin_count" 0 [expr {[llength $misplaced] == 0}]
+foreach line [lrange $misplaced 0 9] { puts "floorplan:   $line" }
+judge "pins without an edge rule" [llength $unmatched] 0 [expr {[llength $unmatched] == 0}]
+foreach line [lrange $unmatched 0 9] { puts "floorplan:   $line" }
+
+#------------------------------------------------------------------------------
+# Routing layers
+#------------------------------------------------------------------------------
+
+set layer_settings 0
+foreach name [lsort [info vars *_layers]] {
+    set value [set $name]
+    set indices [lmap layer [regexp -all -inline {M\d+} $value] { string range $layer 1 end }]
+    if {![llength $indices]} continue
+    incr layer_settings
+    set top [tcl::mathfunc::max {*}$indices]
+    judge "setting $name" $value "up to M$top_signal_layer" [expr {$top <= $top_signal_layer}]
+}
+judge "layer settings found" $layer_settings ">= 1" [expr {$layer_settings > 0}]
+
+#------------------------------------------------------------------------------
+# Scan chains
+#------------------------------------------------------------------------------
+
+# The clock of each domain, from the constraints.
+set clock_of_port {}
+set sdc [open $::env(CHECK_SDC)]
+foreach line [split [read $sdc] \n] {
+    if {[regexp {create_clock\s+-name\s+(\S+).*\[get_ports\s+\{?(\w+)\}?\]} $line -> clock port]} {
+        dict set clock_of_port $port $clock
+    }
+}
+close $sdc
+if {![dict size $clock_of_port]} { error "floorplan: no create_clock on a port in $::env(CHECK_SDC)" }
+
+# The clock port behind a flop, through buffers, inverters and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq ""} { return "" }
+        set inst   [$driver getInst]
+        set inputs [lmap pin [$inst getITerms] {
+            if {![$pin isInputSignal] || [[$pin getMTerm] getName] in {ENA SE}} continue
+            set pin
+        }]
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+set placed_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { dict set placed_flops [$inst getName] $inst }
+}
+
+set chains {}
+set chain ""
+set file [open $::env(CHECK_CHAINS)]
+set number 0
+foreach line [split [read $file] \n] {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)$} $line -> chain clock length]} {
+        dict set chains $chain [dict create clock $clock length $length members {}]
+    } elseif {$chain ne "" && [regexp {^(\d+)\s+(\S+)$} $line -> position name]} {
+        dict with chains $chain { lappend members $name }
+        if {$position != [llength [dict get $chains $chain members]]} {
+            error "floorplan: $::env(CHECK_CHAINS) line $number: position $position out of order"
+        }
+    } else {
+        error "floorplan: $::env(CHECK_CHAINS) line $number: cannot read '$line'"
+    }
+}
+close $file
+if {![dict size $chains]} { error "floorplan: $::env(CHECK_CHAINS) lists no chain" }
+
+set seen {}
+set first_stages 0
+dict for {name inst} $placed_flops { if {[string match *first_stage* $name]} { incr first_stages } }
+judge "synchronizer first stages" $first_stages ">= 1 by name" [expr {$first_stages > 0}]
+
+dict for {chain entry} $chains {
+    dict with entry {}
+    set count [llength $members]
+    judge "chain $chain length" "$count (listed $length)" "<= $chain_max_flops" \
+        [expr {$count == $length && $count <= $chain_max_flops && $count > 0}]
+
+    set domains {}
+    set strangers 0
+    foreach name $members {
+        dict incr seen $name
+        if {![dict exists $placed_flops $name]} {
+            incr strangers
+            continue
+        }
+        set port [clock_port [[dict get $placed_flops $name] findITerm CLK]]
+        dict set domains [expr {[dict exists $clock_of_port $port] ? [dict get $clock_of_port $port] : "?$port"}] 1
+    }
+    judge "chain $chain unknown flops" $strangers 0 [expr {$strangers == 0}]
+    set domains [dict keys $domains]
+    judge "chain $chain clock" [join $domains ,] $clock [expr {$domains eq [list $clock]}]
+    set last [lindex $members end]
+    judge "chain $chain last flop" [expr {[string match *first_stage* $last] ? "first stage" : "not a first stage"}] \
+        "not a first stage" [expr {![string match *first_stage* $last]}]
+    if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+        judge "chain $chain ports" "missing" "scan_in\[$chain\], scan_out\[$chain\]" 0
+    }
+}
+
+set missing  [lmap name [dict keys $placed_flops] { if {[dict exists $seen $name]} continue; set name }]
+set repeated [lmap name [dict keys $seen] { if {[dict get $seen $name] < 2} continue; set name }]
+judge "flops on no chain" "[llength $missing] of [dict size $placed_flops]" 0 [expr {[llength $missing] == 0}]
+foreach name [lrange $missing 0 9] { puts "floorplan:   $name" }
+judge "flops on two chains" [llength $repeated] 0 [expr {[llength $repeated] == 0}]
+foreach name [lrange $repeated 0 9] { puts "floorplan:   $name" }
+
+#------------------------------------------------------------------------------
+# Verdict
+#------------------------------------------------------------------------------
+
+if {$failures} {
+    puts "floorplan: FAIL ($failures items)"
+    exit 1
+}
+puts "floorplan: PASS"
