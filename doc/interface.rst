@@ -162,6 +162,10 @@ taken in cycles t - 3 to t - 1. The wait is bounded by the length of the burst
 of headers into the bank plus three cycles, where a burst is a run of headers
 that holds the command off in every cycle from its first to its last.
 
+A command with opcode 0 (no operation) needs no bank. It leaves the command
+buffer in cycle a + 1, so ``cmd_ready`` returns in that cycle whatever the
+headers do.
+
 
 5. Actions
 ==========
