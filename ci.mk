@@ -3,13 +3,13 @@
 #------------------------------------------------------------------------------
 
 SIGNOFF_CONFIG = signoff/recovery_engine.toml
-CI_CHECKS      = lock,design,bench
+CI_CHECKS      = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 
 # Function first, then the flow through placement, its equivalence with the
 # RTL, the early sign-off of the placed design and the floorplan targets.
-ci: ci-function place equiv ci-early check-floorplan
+ci: ci-function place equiv ci-early checks-placed check-selftest-placed
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
