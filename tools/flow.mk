@@ -9,8 +9,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SYNTHESIZE = SYNTH_TOP=recovery_engine SYNTH_OUT=$(BUILD)/synth SYNTH_RTL="$(RTL)" \
              SYNTH_SDC=constraints/func.sdc gatesyn tools/synth.tcl
 
-# Every layout stage is one script in one session.
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# Every layout stage is one script in one session; the hooks give the flow
+# the commands that are laypnr's own.
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT       = FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # Messages that fail a stage: constraints that match nothing or can't be run.
 FAILURES = 'STA-[0-9]+.*(not found|there is no|unknown)|SDC-002|^Error|ERROR'

@@ -1,0 +1,32 @@
+#------------------------------------------------------------------------------
+# layout_hooks.tcl -- laypnr's own commands behind the flow's hooks
+#------------------------------------------------------------------------------
+
+# Estimates foretell extraction by these rules from here on.
+proc hook_extraction_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+# The tree builder spends skew on timing unless -max_skew bounds it.
+proc hook_clock_tree {root buffers max_skew} {
+    clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew
+}
+
+# The layer range of set_routing_layers -clock alone let a trunk net run on M4.
+proc hook_net_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# Repair on extracted parasitics; each round is routed and extracted again,
+# and a round that loses is taken back.
+proc hook_repair_routed {rules setup_margin hold_margin slew_margin cap_margin drc_file} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+        -route_args [list -output_drc $drc_file]
+}
+
+# Opens, dead ends and loops found by metal alone, as a count.
+proc hook_wiring_faults {} {
+    check_wiring
+}
