@@ -12,8 +12,8 @@ export BUILD PLATFORM_DIR THREADS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn place early clean FORCE
-all: place
+.PHONY: all synth floorplan scan_swap pdn place cts route finish signoff-inputs early clean FORCE
+all: finish
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -36,7 +36,8 @@ define run
 	if grep -E $(FAILURES) $(3); then echo "$(1): failed on the messages above"; exit 1; fi
 endef
 
-SETTINGS = flow/settings.tcl
+SETTINGS = flow/settings.tcl $(LAYOUT_HOOKS)
+TIMING   = flow/timing.tcl constraints/shift.sdc
 
 #------------------------------------------------------------------------------
 # Synthesis
@@ -70,6 +71,48 @@ $(eval $(call stage,floorplan,$(BUILD)/synth/recovery_engine.v))
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/pdn/pdn.odb))
+$(eval $(call stage,cts,$(BUILD)/place/place.odb,$(TIMING)))
+$(eval $(call stage,route,$(BUILD)/cts/cts.odb,$(TIMING)))
+
+#------------------------------------------------------------------------------
+# Final views
+#------------------------------------------------------------------------------
+
+FINAL = $(BUILD)/final/recovery_engine
+
+finish: $(FINAL).def $(FINAL).gds
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call stamp,$(BUILD)/route/route.odb flow/finish.tcl flow/picture.tcl flow/checks.tcl $(SETTINGS) $(TIMING),$(LAYOUT))
+
+$(FINAL).def: $(BUILD)/final/inputs.sha
+	$(call run,finish,$(LAYOUT) flow/finish.tcl,$(BUILD)/final/finish.log)
+	$(call run,finish picture,STAGE=final PICTURE_DEF=$(FINAL).def $(PICTURE) flow/picture.tcl,$(BUILD)/final/picture.log)
+
+# The cell layouts replace the LEF views; the SRAMs have none and stay empty.
+# Layer names map to GDS numbers as the kit's KLayout technology gives them.
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_VIEWS = $(shell printf 'source flow/settings.tcl\nputs "[join $$lef_files ,] [join $$cell_gds ,]"\n' | tclsh)
+
+$(FINAL).gds: $(FINAL).def $(KLAYOUT_TECH)
+	sed -n "s/.*<layer-map>layer_map(\(.*\))<\/layer-map>.*/\1/p" $(KLAYOUT_TECH) | tr ';' '\n' | tr -d "'" > $(BUILD)/final/layers.map
+	$(call run,gds,$(MERGE_GDS),$(BUILD)/final/gds.log)
+
+MERGE_GDS = set -- $(STREAM_VIEWS); strm2gds --lefdef-no-implicit-lef --lefdef-lefs=$$1 --lefdef-lef-layouts=$$2 \
+            --layer-map-file=$(BUILD)/final/layers.map --lefdef-cell-outline-layer=DIEAREA \
+            --lefdef-dont-produce-placement-blockages --lefdef-dont-produce-regions -od 0.00025 \
+            $(FINAL).def $(FINAL).gds
+
+#------------------------------------------------------------------------------
+# Sign-off inputs
+#------------------------------------------------------------------------------
+
+POWER_SOURCES = signoff/power_sources.toml
+
+$(POWER_SOURCES): $(FINAL).def flow/power_sources.tcl $(SETTINGS)
+	$(call run,power sources,$(LAYOUT) flow/power_sources.tcl,$(BUILD)/final/power_sources.log)
+
+signoff-inputs: $(BUILD)/synth/recovery_engine.v $(FINAL).def $(FINAL).gds $(POWER_SOURCES)
 
 #------------------------------------------------------------------------------
 # Checks
@@ -86,4 +129,7 @@ clean:
 #------------------------------------------------------------------------------
 
 include tools/equiv.mk
+include checks/checks.mk
+include tools/checks.mk
+include model/murphi/model.mk
 include ci.mk

@@ -16,3 +16,16 @@ ci-function:
 
 ci-early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early
+
+#------------------------------------------------------------------------------
+# Whole sign-off
+#------------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every stage to GDS, then the sign-off command and the project's own checks.
+# The own checks run even when the sign-off fails, so both verdicts are seen.
+signoff: signoff-inputs
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/recovery_engine; status=$$?; \
+	$(MAKE) checks check-selftest || status=1; \
+	exit $$status

@@ -83,10 +83,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 set core_in  [get_ports [concat {hdr_* cmd_valid cmd_opcode* cmd_port* cmd_exchange_id*} \
-                                {action_ready event_ready rst_n} $core_scan_in]]
+                                {action_ready event_ready} $core_scan_in]]
 set core_out [get_ports [concat {cmd_ready verdict_* action_valid action_data* event_valid event_data*} \
                                 $core_scan_out]]
-set reg_in   [get_ports [concat {reg_req reg_write reg_addr* reg_wdata* reg_rst_n} $reg_scan_in]]
+set reg_in   [get_ports [concat {reg_req reg_write reg_addr* reg_wdata*} $reg_scan_in]]
 set reg_out  [get_ports [concat {reg_ack reg_rdata*} $reg_scan_out]]
 
 set_input_delay  {*}$core_edge -max $port_delay $core_in
@@ -99,7 +99,7 @@ set_output_delay {*}$reg_edge  -max $port_delay $reg_out
 set_output_delay {*}$reg_edge  -min 0           $reg_out
 
 #------------------------------------------------------------------------------
-# Crossings
+# Crossings and asynchronous inputs
 #------------------------------------------------------------------------------
 
 set core_max_delay 1176
@@ -113,3 +113,12 @@ set_max_delay -ignore_clock_latency $core_max_delay -from [get_clocks reg_clk] -
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Hold does not apply between the asynchronous clocks.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+set resets [get_ports {rst_n reg_rst_n}]
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk  [get_ports reg_rst_n]
+# With test_mode set, the resets bypass their synchronizers and reach the
+# other domain's status synchronizer, so they take the crossings' bound.
+set_max_delay -ignore_clock_latency $core_max_delay -from $resets
+# An asynchronous reset has no hold relation to either clock.
+set_false_path -hold -from $resets

@@ -51,8 +51,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The outline is sized for the routed cell area, which the growth factor
+# foretells from the synthesized one, so that utilization ends at its target.
 set tap_area [um2 [$db findMaster $tap_cell]]
-set fixed    [expr {$cell_area + $scan_area + $macro_area}]
+set grown    [expr {($cell_area + $scan_area) * $area_growth}]
+set fixed    [expr {$grown + $macro_area}]
 set core     [expr {$fixed / $utilization}]
 set width    [expr {sqrt($core * $aspect_ratio)}]
 set height   [expr {$width / $aspect_ratio}]
@@ -61,25 +64,32 @@ set core     [expr {($fixed + $taps * $tap_area) / $utilization}]
 
 # North macros end within 0.15 um of the core's top when the row count is 5
 # modulo 8, because macros sit on the 2.16 um grid common to rows and M4 tracks.
-set width  [expr {sqrt($core * $aspect_ratio)}]
-set rows   [expr {int(round($width / $aspect_ratio / $row_height))}]
+# The height therefore moves in steps of 2.16 um, the width follows the aspect
+# ratio exactly, and the step whose utilization comes nearest the target is
+# taken. For the first outline: 2607 um2 of cells and scan flops grown 1.49
+# times, 4084 um2 of macros and 94 um2 of taps give 15,512 um2 at 52%; the
+# nearest step is 373 rows, 151.1 x 100.7 um, at a foretold 53.0%.
+set rows   [expr {int(round(sqrt($core / $aspect_ratio) / $row_height))}]
 set rows   [expr {$rows - ($rows % 8) + 5}]
 set best   ""
 foreach candidate [list [expr {$rows - 8}] $rows [expr {$rows + 8}]] {
     set height [expr {$candidate * $row_height}]
-    set width  [expr {round($core / $height / $site_width) * $site_width}]
-    set miss   [expr {abs($width / $height - $aspect_ratio)}]
+    set width  [expr {round($height * $aspect_ratio / $site_width) * $site_width}]
+    set miss   [expr {abs(($fixed + $taps * $tap_area) / ($width * $height) - $utilization)}]
     if {$best eq "" || $miss < $best} { lassign [list $miss $candidate] best rows }
 }
 set height [expr {$rows * $row_height}]
-set width  [expr {round($core / $height / $site_width) * $site_width}]
+set width  [expr {round($height * $aspect_ratio / $site_width) * $site_width}]
+set foretold [expr {100 * ($fixed + $taps * $tap_area) / ($width * $height)}]
 
 puts "floorplan: cells            [format %9.1f $cell_area] um2"
 puts "floorplan: scan growth      [format %9.1f $scan_area] um2 ($flop_count flops)"
+puts "floorplan: routed (x $area_growth) [format %9.1f $grown] um2"
 puts "floorplan: macros           [format %9.1f $macro_area] um2"
 puts "floorplan: taps (estimate)  [format %9.1f [expr {$taps * $tap_area}]] um2"
 puts "floorplan: core = ([format %.1f $fixed] + [format %.1f [expr {$taps * $tap_area}]]) / $utilization = [format %.1f $core] um2"
-puts "floorplan: core [format %.3f $width] x [format %.3f $height] um ($rows rows), aspect [format %.3f [expr {$width / $height}]]"
+puts "floorplan: core [format %.3f $width] x [format %.3f $height] um ($rows rows),\
+      aspect [format %.4f [expr {$width / $height}]], utilization [format %.1f $foretold]%"
 
 set x0 $core_margin
 set y0 $core_margin
@@ -129,53 +139,91 @@ set bank_height  [expr {[$bank_master getHeight] / double($dbu)}]
 set queue_width  [expr {[$queue_master getWidth] / double($dbu)}]
 set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
 
-proc place_on_grid {inst x y orient} {
-    global macro_grid site_width
-    set x [snap_down $x $site_width]
+# The macros' pins lie on their west edge, or east once mirrored. A macro is
+# moved by up to seven sites, in the given direction, so that an M5 track runs
+# 18 nm inside the outer end of its pins: a track at or near the outer end left
+# the router with spacing faults against the macro's M4 rails. It returns the
+# macro's east edge.
+set m5_tracks   [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
+set track_first [lindex $m5_tracks 0]
+set track_step  [expr {[lindex $m5_tracks 1] - $track_first}]
+
+proc pin_edge {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        return [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] xMin]
+    }
+}
+
+proc place_on_grid {inst x y orient {way 1}} {
+    global macro_grid site_width dbu track_first track_step pin_inset
+    set master [$inst getMaster]
+    set inset  [expr {round($pin_inset * $dbu)}]
+    set target [expr {[pin_edge $master] + $inset}]
+    if {$orient eq "MY"} { set target [expr {[$master getWidth] - $target}] }
+    set best ""
+    foreach step {0 1 2 3 4 5 6 7} {
+        set left  [expr {round(([snap_down $x $site_width] + $way * $step * $site_width) * $dbu)}]
+        set phase [expr {($left + $target - $track_first) % $track_step}]
+        set miss  [expr {min($phase, $track_step - $phase)}]
+        if {$best eq "" || $miss < $best} { lassign [list $miss $left] best chosen }
+    }
+    set x [expr {$chosen / double($dbu)}]
     set y [snap_down $y $macro_grid]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     puts "floorplan: [format %-44s [$inst getName]] $orient at ([format %.3f $x], [format %.3f $y])"
+    expr {$x + [$master getWidth] / double($dbu)}
 }
 
 # The queues stand on the east edge with their pins facing the logic: the
 # action queue in the south-east corner, the event queue in the north-east.
-place_on_grid $action_queue [expr {$x1 - $queue_width}] $y0 R0
-place_on_grid $event_queue  [expr {$x1 - $bank_width}]  [expr {$y1 - $bank_height}] R0
+place_on_grid $action_queue [expr {$x1 - $queue_width}] $y0 R0 -1
+place_on_grid $event_queue  [expr {$x1 - $bank_width}]  [expr {$y1 - $bank_height}] R0 -1
 
 # Each pair is a state macro (MY, pins east) facing its bitmap macro (R0, pins
 # west) across the channel. Banks 0 and 1 sit on the north edge, 2 and 3 on
 # the south edge, with a placeable slot between the two pairs of a row. The
-# field is centred in the core west of the action queue.
-set pair_width [expr {2 * $bank_width + $bank_channel}]
-set row_width  [expr {2 * $pair_width + $bank_slot}]
-set field_x    [expr {($x0 + $x1 - $queue_width - $row_width) / 2}]
+# field starts east of the west strip, which is left to intake and decode
+# beside the header and command pins; what is left of the width lies between
+# the field and the queues.
+set field_x    [expr {$x0 + $west_strip}]
 set north_y    [expr {$y1 - $bank_height}]
 set south_y    $y0
-foreach bank {0 1 2 3} {
-    set x [expr {$field_x + ($bank % 2) * ($pair_width + $bank_slot)}]
-    set y [expr {$bank < 2 ? $north_y : $south_y}]
-    place_on_grid [dict get $state_banks $bank]  $x $y MY
-    place_on_grid [dict get $bitmap_banks $bank] [expr {$x + $bank_width + $bank_channel}] $y R0
+foreach row {{0 1} {2 3}} {
+    set x $field_x
+    foreach bank $row {
+        set y [expr {$bank < 2 ? $north_y : $south_y}]
+        set x [place_on_grid [dict get $state_banks $bank] $x $y MY]
+        set x [place_on_grid [dict get $bitmap_banks $bank] [expr {$x + $bank_channel}] $y R0]
+        set x [expr {$x + $bank_slot}]
+    }
 }
+set field_end [expr {$x - $bank_slot}]
+set east_gap  [expr {[[$action_queue getBBox] xMin] / double($dbu) - $field_end}]
+puts "floorplan: west strip [format %.1f $west_strip] um, field [format %.1f [expr {$field_end - $field_x}]] um,\
+      east gap [format %.1f $east_gap] um, queue [format %.1f $queue_width] um"
+if {$east_gap < 2 * $macro_halo} { error "floorplan: no room between the bank field and the action queue" }
 
-# The channels' open ends get soft blockages, so that the placer leaves the
+# The channels' open ends get blockages, so that the placement leaves the
 # mouths to the bank routes.
 foreach bank {0 1 2 3} {
-    set state [dict get $state_banks $bank]
-    set box   [$state getBBox]
-    set left  [expr {[$box xMax] / double($dbu) + $macro_halo}]
-    set right [expr {$left + $bank_channel - 2 * $macro_halo}]
-    set edge  [expr {($bank < 2 ? [$box yMin] : [$box yMax]) / double($dbu)}]
-    create_blockage -soft -region [list $left [expr {$edge - $mouth_depth}] $right [expr {$edge + $mouth_depth}]]
+    set state  [[dict get $state_banks $bank] getBBox]
+    set bitmap [[dict get $bitmap_banks $bank] getBBox]
+    set left   [expr {[$state xMax] / double($dbu) + $macro_halo}]
+    set right  [expr {[$bitmap xMin] / double($dbu) - $macro_halo}]
+    set edge   [expr {($bank < 2 ? [$state yMin] : [$state yMax]) / double($dbu)}]
+    create_blockage -region [list $left [expr {$edge - $mouth_depth}] $right [expr {$edge + $mouth_depth}]]
 }
 
 #------------------------------------------------------------------------------
 # Taps
 #------------------------------------------------------------------------------
 
+# Row pieces too short for a tap, as in the gap between the south-east bitmap
+# macro and the action queue, are dropped and left to the routes.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 #------------------------------------------------------------------------------
 # Pins
@@ -187,17 +235,17 @@ proc port_names {patterns} {
     return $names
 }
 
-set south_field [expr {[snap_down $field_x 1.0] - 1.0}]
-set slot_left   [expr {$field_x + $pair_width + $macro_halo}]
-set slot_right  [expr {$field_x + $pair_width + $bank_slot - $macro_halo}]
+# clk takes the middle of the south slot, where the root buffer follows it,
+# on M7 so that the trunk starts on its own layers.
+set slot_middle [expr {([[[dict get $bitmap_banks 2] getBBox] xMax] + [[[dict get $state_banks 3] getBBox] xMin]) / 2.0 / $dbu}]
+place_pin -pin_name clk -layer M7 -location [list $slot_middle 0] -force_to_die_boundary
 
+set south_field [expr {[snap_down $field_x 1.0] - 1.0}]
 set_io_pin_constraint -region left:*   -pin_names [port_names {hdr_* cmd_*}]
 set_io_pin_constraint -region right:*  -pin_names [port_names {verdict_* action_* event_*}]
 set_io_pin_constraint -region top:*    -pin_names [port_names {scan_* test_mode}]
 set_io_pin_constraint -region bottom:[format %.2f $x0]-[format %.2f $south_field] \
     -pin_names [port_names {reg_* rst_n reg_clk reg_rst_n}]
-set_io_pin_constraint -region bottom:[format %.2f $slot_left]-[format %.2f $slot_right] \
-    -pin_names [port_names clk]
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 
 #------------------------------------------------------------------------------

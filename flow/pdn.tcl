@@ -29,8 +29,25 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset $top_offset
-add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $m8_pitch -offset $top_offset
+
+# The bump columns alternate between the rails every half pitch, centred on
+# the core with VDD a quarter pitch west of the centre, and each column gets
+# two M9 straps. The westmost column, of either rail, sets the offset.
+set core_box  [[ord::get_db_block] getCoreArea]
+set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x    [expr {[$core_box xMin] / double($dbu)}]
+set centre_x  [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
+set half      [expr {$bump_pitch / 2}]
+set vdd_x     [expr {$centre_x - $bump_pitch / 4 - $core_x}]
+set column    [expr {$vdd_x - floor($vdd_x / $half) * $half}]
+if {$column - $pair_gap / 2 < $top_width} { set column [expr {$column + $half}] }
+set first     [expr {round(($vdd_x - $column) / $half) % 2 ? "GROUND" : "POWER"}]
+foreach side {-1 1} {
+    set offset [expr {$column + $side * $pair_gap / 2}]
+    add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $bump_pitch -offset $offset \
+        -spacing [expr {$half - $top_width}] -starts_with $first
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

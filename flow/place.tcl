@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/timing.tcl
 set stage $build/place
 file mkdir $stage
 
@@ -15,6 +16,13 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
 set block [ord::get_db_block]
+
+#------------------------------------------------------------------------------
+# Port buffers
+#------------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own, which later repairs keep.
+buffer_ports -inputs -outputs
 
 #------------------------------------------------------------------------------
 # Global placement
@@ -84,29 +92,47 @@ foreach inst [$block getInsts] {
 set core_flops [dict get $domain clk]
 set reg_flops  [dict get $domain reg_clk]
 
-# A synchronizer's first stage is a flop loaded from a reset port or from a
-# flop of the other domain. Its second stage follows it in the chain, so that
-# the first stage feeds nothing else, and no chain ends on it.
+# The flops whose D a net reaches, through buffers and inverters.
+proc data_loads {net} {
+    set flops {}
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load   [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend flops $load
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set next [[$load findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+    return $flops
+}
+
+# A synchronizer's first stage is a flop that its wrapper names so, or one
+# loaded from a reset port or from a flop of the other domain; the wrappers'
+# inputs can come through logic, which the trace alone does not follow. Its
+# second stage follows it in the chain, so that the first stage feeds nothing
+# else, and no chain ends on it.
 set first_stage {}
 set domain_of {}
 foreach root {clk reg_clk} { foreach inst [dict get $domain $root] { dict set domain_of $inst $root } }
 foreach inst [concat $core_flops $reg_flops] {
     set source [data_source [[$inst findITerm D] getNet]]
     lassign $source kind from
-    if {($kind eq "port" && $from in {rst_n reg_rst_n})
+    if {[string match *.first_stage* [$inst getName]]
+        || ($kind eq "port" && $from in {rst_n reg_rst_n})
         || ($kind eq "flop" && [dict get $domain_of $from] ne [dict get $domain_of $inst])} {
         dict set first_stage $inst 1
     }
 }
 set second_stage {}
 foreach inst [dict keys $first_stage] {
-    set qn [[$inst findITerm QN] getNet]
-    if {$qn eq "NULL"} continue
-    foreach iterm [$qn getITerms] {
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[$load getMaster] getName]]} {
-            dict set second_stage $inst $load
-        }
+    foreach load [data_loads [[$inst findITerm QN] getNet]] {
+        if {[dict get $domain_of $load] eq [dict get $domain_of $inst]} { dict set second_stage $inst $load }
     }
 }
 puts "scan: [llength $core_flops] core_clk flops, [llength $reg_flops] reg_clk flops,\
@@ -134,8 +160,12 @@ proc follow_synchronizers {chain} {
     global first_stage second_stage
     set result {}
     set taken {}
+    set waits {}
+    dict for {first second} $second_stage {
+        if {$first in $chain && $second in $chain} { dict set waits $second 1 }
+    }
     foreach inst $chain {
-        if {[dict exists $taken $inst]} continue
+        if {[dict exists $taken $inst] || [dict exists $waits $inst]} continue
         lappend result $inst
         dict set taken $inst 1
         if {[dict exists $second_stage $inst]} {
@@ -216,10 +246,16 @@ check_constraints $stage
 #------------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
-# A second round catches what legalization moved past the limits.
+remove_tie_buffers
+# A second round catches what legalization moved past the limits. The timer
+# gives the nets that case analysis holds still (scan_en and test_mode) no
+# slew, so the repair runs with that case analysis lifted, and the
+# constraints are read again after.
 foreach round {1 2} {
     estimate_parasitics -placement
-    repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    read_sdc $func_sdc
     detailed_placement
 }
 global_connect

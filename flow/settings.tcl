@@ -6,6 +6,9 @@ set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD)
 set top      recovery_engine
 
+# The layout tool's own commands stand behind hooks that the tool layer gives.
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
+
 #------------------------------------------------------------------------------
 # Views
 #------------------------------------------------------------------------------
@@ -17,13 +20,28 @@ set lef_files [list \
     $platform/lef/fakeregfile_128x64.lef \
     $platform/lef/fakeram7_64x256.lef]
 
-set liberty_files {}
-foreach vt {LVT RVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+# The kit ships two releases of the fast SIMPLE library; sign-off reads the
+# older one, so each group is named by its release.
+set cell_releases {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
+set macro_views   [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram7_64x256.lib]
+
+proc corner_views {corner} {
+    global platform cell_releases macro_views
+    set files {}
+    foreach vt {LVT RVT} {
+        dict for {group release} $cell_releases {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+        }
     }
+    concat $files $macro_views
 }
-lappend liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram7_64x256.lib
+
+set liberty_files      [corner_views SS]
+set fast_liberty_files [corner_views FF]
+
+set cell_gds [list \
+    $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_R_220121a.gds]
 
 set func_sdc  constraints/func.sdc
 set dont_use  {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -34,6 +52,11 @@ set dont_use  {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 set utilization     0.52
 set aspect_ratio    1.5
+# Routed cell area over the synthesized area with scan flops, taps and fill
+# left out. The first routed build, on an outline sized from synthesis alone,
+# grew from 2607 to 3888 um2: timing-driven placement, ties, tree, hold and
+# repair buffers.
+set area_growth     1.49
 set core_margin     2.16
 set site            asap7sc7p5t
 set row_height      0.270
@@ -41,13 +64,16 @@ set site_width      0.054
 
 set state_macro     fakeregfile_128x64
 set queue_macro     fakeram7_64x256
+set west_strip      20.0
 set bank_channel    18.0
 set bank_slot       20.0
 set macro_halo      2.0
+set pin_inset       0.018
 set mouth_depth     6.0
 
 set tap_cell        TAPCELL_ASAP7_75t_R
 set tap_distance    25
+set row_min_width   14.0
 
 set pin_hor_layers  {M4 M6}
 set pin_ver_layers  {M5 M7}
@@ -66,15 +92,25 @@ set scan_max_length 500
 # Power grid
 #------------------------------------------------------------------------------
 
+# The SRAMs are narrow, so the few M5 straps that cross them and their way
+# up to M8 set their static drop. Fed at every M9 strap, the event queue read
+# 6% (VDD) and 18% (VSS) at twice the M5 and M8 pitches below, and 1.0% and
+# 2.0% at these.
 set rail_width      0.018
 set rail_pitch      0.54
 set m5_width        0.12
 set m5_spacing      0.072
-set m5_pitch        5.4
+set m5_pitch        2.7
 set m5_offset       0.30
 set top_width       1.6
-set top_pitch       20.0
+set m8_pitch        10.0
 set top_offset      4.0
+
+# Bump sites every bump pitch on each rail, VSS half a pitch from VDD both
+# ways. Each site has a pair of M9 straps of its rail under its pad.
+set bump_pitch      40.0
+set bump_pad        16.0
+set pair_gap        6.0
 
 #------------------------------------------------------------------------------
 # Placement
@@ -85,3 +121,36 @@ set place_density   0.62
 set place_seed      1
 set slew_margin     10
 set cap_margin      10
+
+#------------------------------------------------------------------------------
+# Clock tree and timing repair
+#------------------------------------------------------------------------------
+
+set trunk_layers    M6-M7
+set clock_root      BUFx16f_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew  30
+set setup_margin    20
+set hold_margin     15
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+set bottom_layer    M2
+set top_layer       M7
+set rc_rules        $platform/rcx_patterns.rules
+# Global routing keeps a quarter of the low layers for pin access, and only
+# a tenth of M5 to M7, which reach no cell pin.
+set route_adjustment {M2-M4 0.25 M5-M7 0.10}
+
+#------------------------------------------------------------------------------
+# Finish and power sources
+#------------------------------------------------------------------------------
+
+set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The kit gives M8 and M9 no resistance; these are the extraction rules' own.
+set top_layer_rc    {M8 8.4e-3 M9 8.9e-3}
+
+# Feed points on each strap under a bump's pad, from edge to edge.
+set pad_points      5

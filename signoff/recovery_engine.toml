@@ -1,6 +1,6 @@
 # Recovery engine: the implementation's sign-off configuration
 
-include = "signoff/recovery_engine.limits.toml"
+include = ["signoff/recovery_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,55 @@
+#------------------------------------------------------------------------------
+# cts.tcl -- clock tree, timing repair and legalization
+#------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/timing.tcl
+set stage $build/cts
+file mkdir $stage
+
+read_views
+read_db $build/place/place.odb
+read_modes
+source $platform/setRC.tcl
+hook_extraction_rules $rc_rules
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# One tree from the root buffer at clk. The macros' clock pins, each behind
+# its own gate, are sinks of it like the registers, so that no separate macro
+# tree runs ahead of them.
+hook_clock_tree $clock_root $clock_buffers $clock_max_skew
+report_cts -out_file $stage/cts.rpt
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again on the built tree.
+set ::clock_tree_built 1
+read_modes
+
+estimate_parasitics -placement
+report_scenes $stage/tree.rpt
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+
+repair_limits
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_scenes $stage/timing.rpt
+report_clock_tree $stage/clock.rpt
+report_design_area
+
+write_db $stage/cts.odb
+write_def $stage/cts.def
+
+check_limits $stage/limits.rpt
