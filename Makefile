@@ -114,6 +114,10 @@ $(POWER_SOURCES): $(FINAL).def flow/power_sources.tcl $(SETTINGS)
 
 signoff-inputs: $(BUILD)/synth/recovery_engine.v $(FINAL).def $(FINAL).gds $(POWER_SOURCES)
 
+# The README's picture: placement, macros and clock, without signal wires.
+doc/layout.png: $(FINAL).def flow/picture.tcl
+	$(call run,readme picture,STAGE=final PICTURE_DEF=$(FINAL).def PICTURE_OUT=$@ PICTURE_WIDTH=640 PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/final/readme_picture.log)
+
 #------------------------------------------------------------------------------
 # Checks
 #------------------------------------------------------------------------------

@@ -13,4 +13,11 @@ read_def $def
 # Past the grid, the supply nets would hide the cells.
 set options {}
 if {$stage ne "pdn"} { set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}} }
-save_image -width 1600 {*}$options [file rootname $def].png
+# A small picture shows the placement and the clock, without signal wires.
+if {[info exists ::env(PICTURE_PLAIN)]} { lappend options -display_option {Nets/Signal false} }
+
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+set picture [file rootname $def].png
+if {[info exists ::env(PICTURE_OUT)]} { set picture $::env(PICTURE_OUT) }
+save_image -width $width {*}$options $picture
