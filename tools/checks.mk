@@ -18,9 +18,11 @@ SIMULATE = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps
 #------------------------------------------------------------------------------
 
 # $(call reset_files,rtl folder): the RTL in design order, the macro models,
-# the clock gate cell and the bench.
+# the kit cells that the wrappers instantiate and the bench.
 reset_files = $(patsubst rtl/%,$(1)/%,$(RTL)) $(wildcard rtl/macro_models/*.sv) \
-              -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v checks/reset_x_tb.sv
+              -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+              -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v checks/reset_x_tb.sv
 
 RESET_X = $(SIMULATE) --top reset_x_tb
 
