@@ -13,7 +13,9 @@ The plan was reviewed before design work by working concrete cases through
 it, recomputing its budgets and reporting only faults that could be shown with
 a failing case. Those findings are R1 to R12. A second set of cases, S1 to S6,
 was later worked through the corrected plan. Every fault was fixed in the plan
-before the RTL was written, and each fix is a rule of the specification.
+before the RTL was written, and each fix is a rule of the specification. M1 to
+M4 are the counterexamples that the protocol models found with one of those
+rules removed, each turned into a directed case of the testbench.
 
 The results are listed below, with the testbench run, model or flow check that
 covers each case.
@@ -125,6 +127,30 @@ covers each case.
 |      | was reused by a new abort, and a late reply  |          | until R_A_TOV after the last             | make model (message model)     |
 |      | to an earlier transmission on the same       |          | transmission, which bounds the life of   |                                |
 |      | reserved ID advanced the new recovery.       |          | any reply to it.                         |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M1   | Without the issue rule, an ABORT in S2 three | serious  | None needed. The bank rule holds the     | make model                     |
+|      | cycles after a header of its exchange reads  |          | ABORT to cycle 4, so the two ops are two | (pipeline_adjacent), bench run |
+|      | the word before that header's write of       |          | cycles apart and the S3 merge forwards   | test=directed, case 11         |
+|      | SEQ_CNT n and writes it back, so n taken     |          | between them.                            |                                |
+|      | again in cycle 8 is delivered (pipeline      |          |                                          |                                |
+|      | model).                                      |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M2   | Without the issue rule, an ABORT in S2 one   | serious  | None needed, as for M1.                  | make model                     |
+|      | cycle after a header of its exchange has its |          |                                          | (pipeline_adjacent), bench run |
+|      | ABORT_DUE erased by that header's write, so  |          |                                          | test=directed, case 12         |
+|      | no ABTS follows (pipeline model).            |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M3   | With a register before the write pins,       | serious  | None needed. The fix of R2 keeps every   | make model                     |
+|      | SEQ_CNT n + 1 taken four cycles after n      |          | register out of the bank channels.       | (pipeline_write_s6), bench run |
+|      | reads on the edge of the write of n, is held |          |                                          | test=directed, case 13         |
+|      | and clears n, so n taken again in cycle 10   |          |                                          |                                |
+|      | is delivered (pipeline model).               |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M4   | With R_A_TOV counted per frame, an entry     | serious  | R_A_TOV covers a request and its reply,  | make model                     |
+|      | expires one R_A_TOV after its ABTS while the |          | counted from the push, and the frame     | (messages_frame_bound), bench  |
+|      | BA_ACC, sent late in that time, is still in  |          | builder takes actions well within it.    | run test=directed, case 14     |
+|      | the fabric, so a new abort can take the      |          |                                          |                                |
+|      | entry and its reserved ID (message model).   |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 A fault is serious when it loses or corrupts frames, state or requests, or

@@ -148,11 +148,24 @@ Firmware must keep the rules below.
 - Never open an exchange ID that is still under a recovery qualifier, that is
   from its ABORT_COMMITTED event until the RECOVERY_DONE event of its entry.
   The frames of such an exchange are dropped. QUALIFIER_VALID shows the
-  entries in use.
+  entries in use. An RRQ accepted by the remote port does not free the ID
+  earlier, because the block does not see RRQ.
+- Close an aborted exchange only after its BA_ACC_RECEIVED event, or after a
+  link recovery that has stopped the remote port. If the ABTS was lost, the
+  remote port goes on sending, and once the qualifier entry has expired the
+  frames of a closed exchange are delivered as NOT_TRACKED.
 - The 32 exchange IDs from ELS_ID_BASE are reserved for the REC exchanges of
   the qualifier entries and must not be opened or assigned to other
-  exchanges. ELS_ID_BASE must be at most 0xFFE0, and it may be changed only
-  while QUALIFIER_VALID is 0.
+  exchanges, including the exchange of an RRQ or other ELS that firmware
+  sends. An LS_ACC on a reserved ID is taken as the reply to the REC of that
+  entry. ELS_ID_BASE must be at most 0xFFE0, and it may be changed only while
+  QUALIFIER_VALID is 0.
+- R_A_TOV must cover a request and its reply together, so it is programmed
+  no shorter than the fabric's R_A_TOV. A qualifier entry counts it from the
+  push of its ABTS or REC, so the time that a request waits on the action
+  port shortens the time in which its reply is matched, and a reply after the
+  entry has expired is not consumed. The transmit frame builder must
+  therefore take actions well within R_A_TOV.
 - Timeouts are programmed in ticks of TICK_CYCLES core cycles. A time t needs
   ceil(t / (TICK_CYCLES x 1.176 ns)) ticks, so that the timeout does not
   expire early. A limit of 255 ticks does not expire.

@@ -189,6 +189,11 @@ Bits       Field
 180:0      0
 =========  =====================================================================
 
+The qualifier entry of an ABTS or REC counts R_A_TOV from the tick at the
+push, so the time that the word waits on the action port is taken from the
+time in which its reply is matched (*Recovery engine integration notes*,
+section 8).
+
 
 6. Events
 =========
@@ -228,7 +233,10 @@ Type  Name                 SEQ_ID and SEQ_CNT               Qualifier entry
 ====  ===================  ===============================  ====================
 
 Events leave in the order in which they were raised, except that the order of
-two events raised in one cycle is free (section 9.3).
+two events raised in one cycle is free (section 9.3). EXCHANGE_IDLE is raised
+once for each quiet period of an exchange, and again only after a data-like
+frame of the exchange that is not a duplicate, or after the exchange is opened
+again (*Recovery engine specification*, section 8.4).
 
 
 7. Register port
@@ -388,10 +396,18 @@ register-domain reset ends                       for an interrupted handshake to
 
 An abort is committed at one cycle K. Headers of the exchange taken at the end
 of cycle K or earlier are judged normally, and those taken after K get DROP
-ABORTED. No header of the exchange is taken in cycles K - 2 to K. The verdicts
-of the exchange therefore change once, and the ABTS action and the
+ABORTED. No header of the exchange is taken in cycles K - 2 to K, so the last
+header judged normally was taken in cycle K - 3 or earlier. The verdicts of
+the exchange therefore change once, and the ABTS action and the
 ABORT_COMMITTED event follow the commit. While no qualifier entry is free, the
 abort stays due and K has not yet come.
+
+The drop lasts until a later OPEN or CLOSE of the exchange takes effect
+(section 4). Until its qualifier entry is freed, the entry still matches every
+frame with the port and local ID of the aborted exchange, also when the ID has
+been opened again, and all but a BA_ACC that advances the entry get DROP
+ABORTED. After the free, a reopened exchange is tracked afresh and a closed one
+gets DELIVER NOT_TRACKED.
 
 9.7 LS_ACC and expiry of its entry in one cycle
 -----------------------------------------------
@@ -403,7 +419,10 @@ REC_REPLY_RECEIVED is raised, and RECOVERY_DONE reports outcome 0, because the
 entry was not yet QUALIFIED when it was freed. A reply matched after the free
 finds no entry and, since reserved IDs are not opened as exchanges, is
 delivered with reason NOT_TRACKED without an event. A BA_ACC that meets the
-expiry of its entry is treated in the same way.
+expiry of its entry is treated in the same way, except that a BA_ACC matched
+after the free gets DROP ABORTED while its exchange is still open. A reply taken
+at least 4 cycles before tick T + R_A_TOV + 1 begins, where T is the tick in
+the action word of its request, always finds its entry and advances it.
 
 9.8 Register writes and core use
 --------------------------------

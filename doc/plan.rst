@@ -97,7 +97,10 @@ d          Source of the earlier result
 
 The one-cycle loop is the SEQ_CNT window logic of one exchange and nothing else.
 Ops of different lanes on one exchange are at least two cycles apart (section
-8), so the loop takes no result from the other lane.
+8), so the loop takes no result from the other lane, and its 2:1 choice is
+selected on the exchange index alone. The S3 merge forwards only results that
+write. A result that writes nothing equals the word it read, so forwarding it
+would give the same word.
 
 
 3. Exchange lookup
@@ -141,7 +144,7 @@ Bits     Field             Meaning
 12       count_only        the sequence has left the window
 11       gap               some frame below high is missing
 10:9     recovery          0 NONE, 1 ABORT_DUE, 2 ABORTED
-8        idle_reported     EXCHANGE_IDLE raised since the last activity
+8        idle_reported     EXCHANGE_IDLE raised, no header-lane write since
 7:0      last              tick of the last write
 =======  ================  ====================================================
 
@@ -242,6 +245,12 @@ count-only         2 <= d < 0x8000             HOLD              COUNT_ONLY     
 The window does not slide. Frames of a sequence beyond the first W are counted
 only, and a sequence that reached the end of the window without a gap stays in
 order.
+
+The first frame received of a sequence sets its base. A frame with a lower
+SEQ_CNT that the fabric delivers after it lies before the base, so it is
+dropped as DUPLICATE and raises DUPLICATE_FRAME although it was never received
+before. No gap is recorded for it, and its loss is left to the upper-level
+protocol. This is a known limit of the window rule.
 
 
 7. Commands
@@ -350,6 +359,17 @@ seq_active, gap and E_D_TOV expired                    10.3), else recovery ABOR
 recovery NONE, idle_reported 0 and R_A_TOV expired     idle_reported 1, EXCHANGE_IDLE
 =====================================================  =====================================================
 
+An exchange is reported idle once for each quiet period. ``idle_reported`` is
+set by the SCAN that raises EXCHANGE_IDLE and cleared only by a state write of
+the header lane, which is every rule 7 outcome except a duplicate, or by an OPEN
+or CLOSE, which replace the whole word. Control frames, duplicates, CRC errors,
+ABORT commands and scans leave it set and do not renew ``last``. EXCHANGE_IDLE
+is therefore raised again for an exchange only when R_A_TOV expires after a
+later data-like frame that was not a duplicate, or after the exchange was
+opened again. An exchange that carries only control frames is reported idle
+R_A_TOV after its OPEN or its last tracked data frame, and an exchange whose
+recovery has left NONE is not reported idle until it is opened again.
+
 
 9. Timeouts
 ===========
@@ -417,7 +437,8 @@ REC_SENT     QSEND, REC pushed                       ELS reply on the reserved I
 QUALIFIED    ELS reply on the reserved ID            expiry
 ===========  ======================================  ==========================================
 
-The transmission tick is set at the commit (ABTS) and again at QSEND (REC). An
+The transmission tick is the tick at which the ABTS (commit) or the REC (QSEND)
+is pushed into the action queue, which the action word also carries. An
 entry has expired when (now - tick) mod 256 > R_A_TOV, and QEXPIRE then frees
 the lowest expired entry and raises RECOVERY_DONE, with outcome 1 if the entry
 was QUALIFIED and 0 otherwise. A CLOSE of the exchange does not free its entry.
@@ -435,9 +456,23 @@ with F_CTL[23] = 1 and that OX_ID on the entry's port is matched by rule 2. The
 opened as exchanges.
 
 An entry and its reserved ID are held until R_A_TOV has passed since the last
-transmission. R_A_TOV bounds the life of a frame in the fabric, so no reply to
-that transmission can arrive after the entry is freed, and a late LS_ACC cannot
-advance the recovery of the next exchange that uses the entry.
+transmission, counted from the push. R_A_TOV must therefore bound a request and
+its reply together, as it does in Fibre Channel, and it must also cover the wait
+of the request in the action queue and the frame builder. Counted as the life of
+a single frame, it would let an entry expire one R_A_TOV after its ABTS while
+the BA_ACC, sent late in that time, is still in the fabric, and a new abort
+could then take the entry and its reserved ID. With the round trip inside
+R_A_TOV, no reply to a transmission arrives after its entry is freed, and a late
+LS_ACC cannot advance the recovery of the next exchange that uses the entry. A
+reply that arrives within R_A_TOV of the push is consumed, and one that arrives
+after the free is not, in which case RECOVERY_DONE reports outcome 0.
+
+The engine sends no RRQ and does not track one. A local ID under a qualifier
+entry becomes free only at the entry's RECOVERY_DONE, whatever RRQ firmware
+sends, and an ELS that firmware sends on a reserved ID would have its LS_ACC
+taken as the reply to that entry's REC. The rules that follow for firmware and
+the frame builder are given in the *Recovery engine integration notes*,
+section 8.
 
 10.3 Abort commit
 -----------------
@@ -457,10 +492,16 @@ Let C be the S4 cycle of the commit op. The commit cycle is K = C - 3. Headers
 of the exchange sampled in cycle K or earlier are judged normally, and those
 sampled after K are dropped with reason ABORTED, first by rule 3 and, once the
 entry is freed, by rule 5. No header of the exchange is sampled in cycles K - 2
-to K, because the commit op waits for such headers under the bank rule. The
-verdicts of the exchange thus change once, at K. While the scanner is enabled
-and slots and entries are free, K falls within one sweep of the abort becoming
-due.
+to K, because the commit op waits for such headers under the bank rule, so the
+last header judged normally is sampled in cycle K - 3 or earlier. The verdicts
+of the exchange thus change once, at K. While the scanner is enabled and slots
+and entries are free, K falls within one sweep of the abort becoming due.
+
+The drop applies until a later OPEN or CLOSE of the exchange takes effect, in S2
+order. While the entry is valid, rule 3 still applies to every frame with its
+port and local ID, including those of an exchange opened again on that ID. Once
+the entry is freed, frames are judged on the word that the OPEN or CLOSE left,
+so a reopened exchange is tracked afresh and a closed one gets NOT_TRACKED.
 
 
 11. Actions and events
@@ -830,3 +871,117 @@ header every cycle clocks four macro ports (state and bitmap, read and write),
 about 4 x 2.3 = 9.2 mW of macro clock power, and the real rate of below 0.54
 headers per cycle halves this. The core power comes from the activity of the
 testbench workload run at sign-off.
+
+
+20. Protocol models
+===================
+
+20.1 Models
+-----------
+
+The ordering and replay rules of the tracker were model-checked in Murphi
+before the RTL was written. The message model (``messages.m``) follows whole
+frames between the engine, its qualifier table and a remote port across a
+fabric that delays, reorders, duplicates and loses them, and applies the
+verdict rules to each frame as it arrives. The pipeline model
+(``pipeline.m``) follows the exchange tracker cycle by cycle with both lanes,
+the state banks, every forwarding path of section 2 and the qualifier table.
+Its reference applies each op whole at its S4 in S2 order, and the state that
+every S4 works on must equal it. Both models are sized at the smallest
+configuration in which requests collide, as listed below.
+
+=========  ===============================================  ================================================
+Model      Size                                             Checks
+=========  ===============================================  ================================================
+messages   two exchanges on one port, two qualifier         no data frame delivered or held after the
+           entries with reserved IDs, three data frames     commit of its abort, no reserved ID reused while
+           per exchange with at most two in the fabric,     a reply to it can arrive, BA_ACC and LS_ACC find
+           R_A_TOV of one tick. A second run has one        their own entry, commit only with a free entry,
+           entry, so the table fills while an abort is      every entry freed and every due abort committed
+           due.                                             (liveness), no deadlock
+pipeline   two banks, three exchanges, one qualifier        S4 of both lanes sees the serial state, verdicts
+           entry, and a word reduced to open, recovery      equal the serial verdicts, headers after the
+           state and a set of two SEQ_CNT values            commit cycle are dropped, one read and one write
+                                                            per bank and cycle, commit only with a free
+                                                            entry, no deadlock
+=========  ===============================================  ================================================
+
+The rules that the models needed are stated in their places: the forwarding of
+section 2, the known limit of section 6, the idle reports of section 8.4, the
+round trip and RRQ rules of section 10.2 and the commit cycle of section 10.3.
+The firmware rules are in the *Recovery engine integration notes*, section 8.
+The message model also assumes that firmware does not close an exchange whose
+abort is due, which makes its liveness check meaningful. A CLOSE of such an
+exchange is safe and cancels the abort.
+
+20.2 Runs
+---------
+
+``make model`` builds each run with rumur, compiles the verifier with
+``-O2 -mcx16`` and runs it on two threads. It is not part of CI. The runs are
+listed below with the figures measured with rumur 2025.02.02. The runs marked
+with a change remove one rule, and each must fail on its named check, while the
+others must report no error and no deadlock. The whole target takes about
+4.5 minutes.
+
+=====================  ===========================================  ==========  ======  ===================================
+Run                    Change                                       States      Time    Result
+=====================  ===========================================  ==========  ======  ===================================
+messages               none                                         1,915,813   75 s    no error, no deadlock
+messages_one_entry     one qualifier entry                            294,690    9 s    no error, no deadlock
+pipeline               none                                         1,259,736   108 s   no error, no deadlock
+messages_frame_bound   R_A_TOV counted per frame                        1,186    0 s    counterexample
+pipeline_adjacent      second lane kept off the header's bank in        29,718    0 s    counterexample
+                       its S2 cycle only
+pipeline_write_s6      register between the S4 result and the         515,547   11 s    counterexample
+                       write pins
+=====================  ===========================================  ==========  ======  ===================================
+
+20.3 Left out
+-------------
+
+The message model leaves out the pipeline, more than one port, tags, CRC
+errors, SEQ_ID changes and count-only fallback. E_D_TOV may expire at any time
+after a gap appears, and R_A_TOV expiry of an exchange is not modelled. It has
+no ABTS retries, no link recovery beyond stopping the remote and discarding its
+frames, no duplicated BLS or ELS frames, and no action or event queues, whose
+wait R_A_TOV covers. An entry is never freed before R_A_TOV, but how late it
+is freed depends on the event queue and is not checked.
+
+The pipeline model leaves out more than one qualifier entry, headers of the
+bank 1 exchange, more SEQ_CNT values, QSEND, the action and event pushes and
+their reservations, BA_ACC and LS_ACC headers, ports, tags, the reset sweep and
+the verdict delay after S4. It has no version counter in the word, because
+every write except an OPEN of a fresh word changes the reduced word, and with
+one the run grew to 3,950,496 states and 362 s. The scanner order and pacing,
+the priority among second-lane ops, the command buffer and ``cmd_ready`` are
+replaced by any legal op in any cycle, which includes all of them.
+
+20.4 Counterexamples as directed cases
+--------------------------------------
+
+Each counterexample became a directed case in which the wrong outcome is seen
+at the ports. Exchange E is open, and cycle 0 is the cycle in which the first
+header named is taken. The cases are listed below.
+
+====  ====================  ===========================================  ===========================================
+Case  Run                   Stimulus                                     Outcome as specified
+====  ====================  ===========================================  ===========================================
+11    pipeline_adjacent     scanner off, header E with SEQ_CNT n in      the repeat is DROP DUPLICATE. Without the
+                            cycle 0, ABORT E accepted in cycle 2 and     rule the ABORT issues in cycle 3, reads the
+                            issued in cycle 4, n again in cycle 8        word before n and writes it back.
+12    pipeline_adjacent     scanner off, header E in cycle 0, ABORT E    ABTS and ABORT_COMMITTED, later frames
+                            accepted in cycle 0 and issued in cycle 4,   DROP ABORTED. Without the rule the ABORT
+                            scanner on after cycle 10                    issues in cycle 1 and the header's write
+                                                                         erases ABORT_DUE.
+13    pipeline_write_s6     SEQ_CNT n - 1, n, n + 1 and n in cycles      DELIVER IN_ORDER three times, then DROP
+                            -6, 0, 4 and 10                              DUPLICATE. Without the rule the header of
+                                                                         cycle 4 reads the old word and is held.
+14    messages_frame_bound  tick of 1,024 cycles, R_A_TOV of 1 tick,     both replies consumed with their events,
+                            BA_ACC and LS_ACC each taken 20 cycles       RECOVERY_DONE with outcome 1. A BA_ACC to a
+                            before the tick in which their entry may     second abort after its entry expired is
+                            expire                                       DROP ABORTED with no event.
+====  ====================  ===========================================  ===========================================
+
+Cases 11 and 12 repeat with the ABORT accepted in every cycle from -3 to 3, and
+case 13 repeats with n + 1 at distances of one to five cycles from n.
