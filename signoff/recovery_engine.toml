@@ -53,3 +53,33 @@ name       = ["scan_in*", "scan_out*"]
 modes      = ["func", "func_fresh"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Ports that the logic reads in part
+[[allow]]
+what   = "unread_input"
+names  = ["hdr_data", "reg_wdata"]
+reason = "the receive path delivers the whole 24-byte header, of which the engine judges R_CTL, F_CTL bit 23, SEQ_ID, SEQ_CNT, OX_ID and RX_ID; no register has bits 31 to 27"
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+to     = ["u_core_reset.first_stage", "u_reg_reset.first_stage"]
+modes  = ["func", "func_fresh"]
+reason = "each reset pin enters its own domain's two-flop synchronizer, which asserts and releases the reset synchronously"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_register_port.core_request", "u_register_port.core_acknowledge", "u_register_port.core_ready_held"]
+gated_by = ["core_reset_n"]
+reason   = "the request and acknowledge levels of the four-phase handshake and the core's readiness each pass a two-flop synchronizer; the core side's is cleared by the synchronized core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.held_address", "u_register_port.held_write", "u_register_port.held_wdata"]
+reason = "held in the register domain from before the request level rises until the acknowledge has fallen; the core loads them only in the cycle in which its synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.core_read_data"]
+reason = "captured in the core before the acknowledge level rises and held until the request falls; the register domain loads it only when the synchronized acknowledge is seen"
