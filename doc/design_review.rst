@@ -51,8 +51,8 @@ covers each case.
 |      | The event queue fails in the same way.       |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R5   | After power-up the scanner reads unknown     | serious  | A 128-cycle sweep clears the state banks | bench run test=core_reset,     |
-|      | state words and issues ABTS for exchanges    |          | after each core reset, with cmd_ready    | four-state reset simulation    |
-|      | that were never opened. A core reset alone   |          | low, the scanner off and headers judged  |                                |
+|      | state words and issues ABTS for exchanges    |          | after each core reset, with cmd_ready    | four-state reset check (make   |
+|      | that were never opened. A core reset alone   |          | low, the scanner off and headers judged  | check-reset-x)                 |
 |      | leaves 512 state words against a restarted   |          | as not open.                             |                                |
 |      | tick.                                        |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
@@ -71,20 +71,22 @@ covers each case.
 |      | so 496 rows hold cells more than 30 um from  |          |                                          |                                |
 |      | a tap.                                       |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R9   | The qualifier table (12,000 cells) and both  | serious  | The qualifier table is placed in the     | floorplan check (CI)           |
-|      | lanes' merge and loops share a centre band   |          | west third beside the intake.            |                                |
-|      | of about 3,100 um2 of free area, at 68 to    |          |                                          |                                |
-|      | 80% utilization while the thirds sit near    |          |                                          |                                |
-|      | 20%.                                         |          |                                          |                                |
+| R9   | The qualifier table (12,000 cells) and both  | serious  | The qualifier table was to sit in the    | run r002 (density and layout   |
+|      | lanes' merge and loops share a centre band   |          | west third. At 15,458 cells the band has | picture), floorplan check (CI) |
+|      | of about 3,100 um2 of free area, at 68 to    |          | room for it beside both lanes, and       |                                |
+|      | 80% utilization while the thirds sit near    |          | region guides that held it west cost up  |                                |
+|      | 20%.                                         |          | to 90 ps and overflowed routing, so it   |                                |
+|      |                                              |          | stays in the band with the outline sized |                                |
+|      |                                              |          | for 52%.                                 |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R10  | Each macro clock pin draws 1.345 pJ per      | serious  | Each macro clock is gated by its port's  | full sign-off: power and ir    |
 |      | edge, 2.3 mW at 850 MHz. With the assumed    |          | access, and the bump array is derived    |                                |
 |      | macro power added, ungated macros give about |          | from the power figure of sign-off.       |                                |
 |      | 61 mW and a static drop near 3%.             |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R11  | With clk between the south macros the first  | minor    | A placeable slot of about 20 um in the   | clock slew check               |
-|      | clock buffer is 35.6 um away, and a BUFx2    |          | middle of each macro row, with clk and   |                                |
-|      | driver into 7.5 fF gives 47.8 ps at SS, over |          | the first clock buffer in the south      |                                |
+| R11  | With clk between the south macros the first  | minor    | A placeable slot of about 20 um in the   | full sign-off: electrical (45  |
+|      | clock buffer is 35.6 um away, and a BUFx2    |          | middle of each macro row, with clk and   | ps clock transition in the     |
+|      | driver into 7.5 fF gives 47.8 ps at SS, over |          | the first clock buffer in the south      | SDC), run r002 (33.3 ps at SS) |
 |      | the 45 ps clock slew limit.                  |          | slot.                                    |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R12  | The typical-only macros got the              | minor    | Macros take 0.90 early, 1.10 late fresh  | signoff --early (CI)           |

@@ -663,23 +663,22 @@ so that their pins stay on a vertical edge.
 15. Floorplan
 =============
 
-The first floorplan gives a core of about 179 x 119 um at 52% utilization and
-1.5:1 east-west (section 19.1). This is recomputed from the cell area of the
-first synthesis, and the outline is fixed at RTL freeze. The floorplan follows
-the data flow from west to east, as listed below.
+The core is 151.092 x 100.710 um at 52% utilization and 1.5:1 east-west
+(section 19.1), and the die 155.412 x 105.030 um. The floorplan follows the
+data flow from west to east, as listed below.
 
 ============  ============================================================================
 Region        Contents
 ============  ============================================================================
-west third    header and command pins, intake and decode, the qualifier table beside the
-              intake, second-lane arbiter
+west strip    header and command pins, intake and decode in a strip of 20 um west of the
+              bank field
 centre        four bank pairs, each a state macro (MY, pins east) facing its bitmap macro
               (R0, pins west) across a channel of at least 18 um. Banks 0 and 1 are
               flush with the north edge and banks 2 and 3 with the south edge, with a
               placeable slot of about 20 um between the two pairs of each row. The band
-              of about 52 um between the rows holds the S3 merge and the S4 loops of
-              both lanes.
-east third    verdict output, action builder, the action and event queues near the east
+              of 33.5 um between the rows holds the S3 merge, the S4 loops of both
+              lanes and the qualifier table.
+east edge     verdict output, action builder, the action and event queues near the east
               edge with their pins facing the builder
 south edge    register port pins west of the south bank pairs, register logic and
               crossings in the south-west corner, ``clk`` in the middle slot with the
@@ -689,8 +688,11 @@ north edge    scan and test pins
 
 A bank channel of 18 um keeps rows of 14 um after the 2 um macro halos, which
 is wide enough for well taps. Placement keep-outs cover the macro halos and the
-mouths of the bank channels. The qualifier table sits in the west third
-because the centre band has no room for it beside both lanes.
+mouths of the bank channels. At the planned 50,000 cells the qualifier table
+was to sit in the west third, because the centre band had no room for it. At
+15,448 cells the band has room, and region guides that held the table west
+cost up to 90 ps of setup and overflowed routing over the west macros (run
+r002), so the table is placed with the lanes.
 
 
 16. Clocking
@@ -794,22 +796,29 @@ simulation. Shift runs at 100 MHz, so a full chain loads in 5 us.
 19.1 Core area
 --------------
 
-The core area of the first floorplan is derived below.
+The plan's first floorplan assumed 50,000 cells. The first synthesis at a
+window of 64 gave 15,448 cells (2,232 um2), far below that estimate, because
+the qualifier table's 32 short entries and the tracker's word-wide merge per
+lane need much less logic than was assumed. The window stays at 64, the
+largest that fits one 128 x 64 bitmap macro per bank, and no logic is added
+to reach a size. The outline is therefore sized from the synthesized area and
+the growth to routing, as derived below.
 
 =========================================================  ===============
 Item                                                       Value
 =========================================================  ===============
-standard cells, 50,000 at 0.125 um2                        6,250 um2
-with clock tree and repair buffers                         about 7,000 um2
+synthesized cells with scan flops                          2,607 um2
+growth from synthesis to routing (run r002)                1.49
+routed standard cells and taps                             about 3,880 um2
 nine 128 x 64 macros, 9 x 8.36 x 33.60 um                  2,528 um2
 one 64 x 256 macro, 33.25 x 46.80 um                       1,556 um2
-core at 52% utilization, (7,000 + 4,084) / 0.52            21,300 um2
-outline at 1.5:1 east-west                                 179 x 119 um
-centre band between the macro rows, 119 - 2 x 33.60        about 52 um
+core at 52% utilization                                    15,216 um2
+core at 1.5:1 east-west                                    151.092 x 100.710 um
+centre band between the macro rows, 100.71 - 2 x 33.60     33.5 um
 =========================================================  ===============
 
-Utilization counts cells, taps and macros over the core. The figures are
-estimates until the first synthesis.
+Utilization counts cells, taps and macros over the core. It is 52.1% on the
+routed database of run r003.
 
 19.2 Pins per edge
 ------------------
