@@ -91,6 +91,9 @@ $(FINAL).def: $(BUILD)/final/inputs.sha
 
 # The cell layouts replace the LEF views; the SRAMs have none and stay empty.
 # Layer names map to GDS numbers as the kit's KLayout technology gives them.
+# The DEF is read at the cell library's unit of 0.25 nm. At its own 1 nm the
+# cells' gate and pin label coordinates snap to that grid, and the cells are
+# no longer drawn as in the library.
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM_VIEWS = $(shell printf 'source flow/settings.tcl\nputs "[join $$lef_files ,] [join $$cell_gds ,]"\n' | tclsh)
 
@@ -100,7 +103,7 @@ $(FINAL).gds: $(FINAL).def $(KLAYOUT_TECH)
 
 MERGE_GDS = set -- $(STREAM_VIEWS); strm2gds --lefdef-no-implicit-lef --lefdef-lefs=$$1 --lefdef-lef-layouts=$$2 \
             --layer-map-file=$(BUILD)/final/layers.map --lefdef-cell-outline-layer=DIEAREA \
-            --lefdef-dont-produce-placement-blockages --lefdef-dont-produce-regions -od 0.00025 \
+            --lefdef-dont-produce-placement-blockages --lefdef-dont-produce-regions -id 0.00025 -od 0.00025 \
             $(FINAL).def $(FINAL).gds
 
 #------------------------------------------------------------------------------

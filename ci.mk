@@ -25,7 +25,9 @@ ci-early: $(BUILD)/place/place.odb
 
 # Every stage to GDS, then the sign-off command and the project's own checks.
 # The own checks run even when the sign-off fails, so both verdicts are seen.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-inputs
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/recovery_engine; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/recovery_engine; status=$$?; \
 	$(MAKE) checks check-selftest || status=1; \
 	exit $$status

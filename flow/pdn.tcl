@@ -29,7 +29,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $m8_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 
 # The bump columns alternate between the rails every half pitch, centred on
 # the core with VDD a quarter pitch west of the centre, and each column gets
@@ -51,8 +51,10 @@ foreach side {-1 1} {
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Stacked cuts at the default pitch break the V6 spacing rule.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Stacked cuts at the default pitch break the V6 spacing rule. Eight rows
+# keep the M6 landing of each stack 0.614 um tall, under M6's limit of
+# 0.64 um, where a stack as wide as the M8 strap would be taller.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 # M8 to M9 cuts at the default pitch break the GDS wire rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

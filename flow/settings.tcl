@@ -94,17 +94,20 @@ set scan_max_length 500
 
 # The SRAMs are narrow, so the few M5 straps that cross them and their way
 # up to M8 set their static drop. Fed at every M9 strap, the event queue read
-# 6% (VDD) and 18% (VSS) at twice the M5 and M8 pitches below, and 1.0% and
-# 2.0% at these.
+# 6% (VDD) and 18% (VSS) at twice the M5 pitch and four times the M8 pitch
+# below. Each M5 to M8 stack holds at most eight rows of cuts, for M6's width
+# limit, and with those stacks 1.6 um M8 straps every 10 um read 1.1% and
+# 2.3%, against 0.5% and 1.6% at the M8 width and pitch below.
 set rail_width      0.018
 set rail_pitch      0.54
 set m5_width        0.12
 set m5_spacing      0.072
 set m5_pitch        2.7
 set m5_offset       0.30
+set m8_width        0.8
+set m8_pitch        5.0
+set m8_offset       2.0
 set top_width       1.6
-set m8_pitch        10.0
-set top_offset      4.0
 
 # Bump sites every bump pitch on each rail, VSS half a pitch from VDD both
 # ways. Each site has a pair of M9 straps of its rail under its pad.
