@@ -1,0 +1,20 @@
+.. =============================================================================
+.. README.rst  Table of implementation runs
+.. =============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. The table
+below lists them in order. Setup figures are at SS with the aged derates in
+mode ``func``; hold is at the corner named. Area is standard-cell area
+without macros, taps or fill.
+
+=====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
+Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
+=====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
+r001   946396c     place      +58.7        0         -5.1 (ideal)     n/a       n/a    3,615        r001_first_placement.rst
+r002   c93de97     finish     +34.8        0         +17.2 (FF)       0         0      3,888        r002_first_route.rst
+r003   c93de97     signoff    +34.8        0         +17.2 (FF)       0         268    3,794        r003_first_signoff.rst
+=====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
