@@ -694,6 +694,11 @@ was to sit in the west third, because the centre band had no room for it. At
 cost up to 90 ps of setup and overflowed routing over the west macros (run
 r002), so the table is placed with the lanes.
 
+The RTL is frozen at commit 9033fae, and with it the outline: a core of
+151.092 x 100.710 um in a die of 155.412 x 105.030 um (16,322.9 um2). A later
+change to the RTL or its tests is made as an ECO, with the frozen design's
+RTL and scripts left as they are.
+
 
 16. Clocking
 ============

@@ -17,4 +17,5 @@ Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  
 r001   946396c     place      +58.7        0         -5.1 (ideal)     n/a       n/a    3,615        r001_first_placement.rst
 r002   c93de97     finish     +34.8        0         +17.2 (FF)       0         0      3,888        r002_first_route.rst
 r003   c93de97     signoff    +34.8        0         +17.2 (FF)       0         268    3,794        r003_first_signoff.rst
+r004   1342d3a     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r004_signoff_pass.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

@@ -40,7 +40,17 @@ for row in statement(top):
 if best is None:
     sys.exit(f"clock_root_low: the top clock net has no M6 or M7 wire in {source}")
 
+# The copy takes the middle half of the wire, so that neither end lies near a
+# pin and the check cannot take it for pin access.
 length, row, points = best
+x0, y0, x1, y1 = segment.search(lines[row]).group(2, 3, 4, 5)
+x0, y0 = int(x0), int(y0)
+if x1 != "*":
+    quarter = (int(x1) - x0) // 4
+    points = f"( {x0 + quarter} {y0} ) ( {int(x1) - quarter} * )"
+else:
+    quarter = (int(y1) - y0) // 4
+    points = f"( {x0} {y0 + quarter} ) ( * {int(y1) - quarter} )"
 last = lines[row].rstrip().endswith(";")
 lines[row] = lines[row].rstrip().rstrip(";").rstrip()
 lines.insert(row + 1, "      NEW M4 " + points + (" ;" if last else ""))
