@@ -16,3 +16,12 @@ LAYOUT       = FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash 
 
 # Messages that fail a stage: constraints that match nothing or can't be run.
 FAILURES = 'STA-[0-9]+.*(not found|there is no|unknown)|SDC-002|^Error|ERROR'
+
+# Tools that the flow, its checks and CI need on the machine
+REQUIRED_TOOLS = signoff gatesyn laypnr poppy eqcheck openroad verilator yosys klayout strm2gds python3
+
+.PHONY: check-tools
+check-tools:
+	@missing=""; \
+	for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "required tools not found:$$missing"; exit 1; fi
