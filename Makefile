@@ -2,6 +2,8 @@
 # Makefile -- recovery engine build by stage
 #------------------------------------------------------------------------------
 
+.DEFAULT_GOAL := all
+
 BUILD ?= build/flow
 RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
