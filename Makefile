@@ -119,6 +119,19 @@ $(POWER_SOURCES): $(FINAL).def flow/power_sources.tcl $(SETTINGS)
 
 signoff-inputs: $(BUILD)/synth/recovery_engine.v $(FINAL).def $(FINAL).gds $(POWER_SOURCES)
 
+# Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
+# corner (each from a session of its own), netlist, SPEF and SDC.
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(HANDOFF)/recovery_engine_SS.lib $(HANDOFF)/recovery_engine_TT.lib $(HANDOFF)/recovery_engine_FF.lib $(FINAL).gds
+	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
+$(HANDOFF)/recovery_engine_%.lib: $(FINAL).def flow/handoff.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF)
+	$(call run,handoff $*,HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
+
 # The README's picture: placement, macros and clock, without signal wires.
 doc/layout.png: $(FINAL).def flow/picture.tcl
 	$(call run,readme picture,STAGE=final PICTURE_DEF=$(FINAL).def PICTURE_OUT=$@ PICTURE_WIDTH=640 PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/final/readme_picture.log)

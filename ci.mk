@@ -27,7 +27,7 @@ ci-early: $(BUILD)/place/place.odb
 # The own checks run even when the sign-off fails, so both verdicts are seen.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-inputs
+signoff: signoff-inputs handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/recovery_engine; status=$$?; \
 	$(MAKE) checks check-selftest || status=1; \
 	exit $$status

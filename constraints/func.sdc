@@ -55,7 +55,11 @@ set_timing_derate -late  $macro_late -cell_delay $macros
 # Drivers, loads and design rules
 #------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The block's own timing views leave the driver out, since a view would count
+# it into every arc and the integrating level sets its own drivers.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_max_transition 70 [current_design]

@@ -123,14 +123,17 @@ block's 2%.
 7. Hand-off views
 =================
 
-The Makefile builds the views below from the routed block.
+``make handoff`` builds the views below from the routed block into
+``build/flow/handoff``. Each Liberty view is written in a session with only
+its corner loaded, from the functional SDC without its input drivers, so that
+the view holds neither another corner's delays nor the driver's.
 
 =========  ===================================================================
 View       Contents
 =========  ===================================================================
 GDS        merged layout of the block
 LEF        abstract with outline, pins and routing blockages over the block
-Liberty    timing of the ports at the sign-off corners
+Liberty    timing of the ports at SS, TT and FF, one file a corner
 netlist    routed netlist in Verilog
 SPEF       extracted parasitics of the routed block
 SDC        constraints of the block, one file per mode family

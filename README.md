@@ -74,7 +74,8 @@ checkout to GDS and runs the whole sign-off and the project's own checks.
 |---|---|
 | `make synth` ... `make place` | synthesis, floorplan, scan swap, power grid, placement |
 | `make cts`, `make route`, `make finish` | clock tree, routing, final database, DEF, netlist and GDS |
-| `make signoff` | every stage, then `signoff run signoff/recovery_engine.toml` and the own checks |
+| `make handoff` | the hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make signoff` | every stage and the hand-off views, then `signoff run signoff/recovery_engine.toml` and the own checks |
 | `make checks` | the project's own checks (`checks/README.rst`) |
 | `make model` | the Murphi models (`model/murphi/README.rst`) |
 
