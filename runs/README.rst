@@ -18,4 +18,5 @@ r001   946396c     place      +58.7        0         -5.1 (ideal)     n/a       
 r002   c93de97     finish     +34.8        0         +17.2 (FF)       0         0      3,888        r002_first_route.rst
 r003   c93de97     signoff    +34.8        0         +17.2 (FF)       0         268    3,794        r003_first_signoff.rst
 r004   1342d3a     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r004_signoff_pass.rst
+r005   e9e3c82     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r005_signoff_handoff.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
