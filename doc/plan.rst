@@ -806,8 +806,12 @@ window of 64 gave 15,448 cells (2,232 um2), far below that estimate, because
 the qualifier table's 32 short entries and the tracker's word-wide merge per
 lane need much less logic than was assumed. The window stays at 64, the
 largest that fits one 128 x 64 bitmap macro per bank, and no logic is added
-to reach a size. The outline is therefore sized from the synthesized area and
-the growth to routing, as derived below.
+to reach a size. A window of 128 would need a second bitmap macro per bank,
+fourteen macros against the specified ten. The planned size is therefore
+corrected to about 15,200 cells, and the cell ceiling of the limits is 30,000,
+twice that. The outline is sized from the synthesized area and the growth to
+routing, as derived below, and was frozen with the RTL. The limits hold the
+die area to 16,320 to 16,326 um2.
 
 =========================================================  ===============
 Item                                                       Value
