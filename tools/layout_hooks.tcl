@@ -26,6 +26,13 @@ proc hook_repair_routed {rules setup_margin hold_margin slew_margin cap_margin d
         -route_args [list -output_drc $drc_file]
 }
 
+# Repair of a routed database: cells keep their places, and hold repair pads
+# only the ends that miss the margin.
+proc hook_eco_repair {setup_margin hold_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+}
+
 # Opens, dead ends and loops found by metal alone, as a count.
 proc hook_wiring_faults {} {
     check_wiring
