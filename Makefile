@@ -14,7 +14,7 @@ export BUILD PLATFORM_DIR THREADS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn place cts route finish signoff-inputs early clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place cts route eco finish signoff-inputs early clean FORCE
 all: finish
 
 #------------------------------------------------------------------------------
@@ -75,6 +75,7 @@ $(eval $(call stage,pdn,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/pdn/pdn.odb))
 $(eval $(call stage,cts,$(BUILD)/place/place.odb,$(TIMING)))
 $(eval $(call stage,route,$(BUILD)/cts/cts.odb,$(TIMING)))
+$(eval $(call stage,eco,$(BUILD)/route/route.odb,$(TIMING)))
 
 #------------------------------------------------------------------------------
 # Final views
@@ -84,8 +85,8 @@ FINAL = $(BUILD)/final/recovery_engine
 
 finish: $(FINAL).def $(FINAL).gds
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb FORCE
-	$(call stamp,$(BUILD)/route/route.odb flow/finish.tcl flow/picture.tcl flow/checks.tcl $(SETTINGS) $(TIMING),$(LAYOUT))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco/eco.odb flow/finish.tcl flow/picture.tcl flow/checks.tcl $(SETTINGS) $(TIMING),$(LAYOUT))
 
 $(FINAL).def: $(BUILD)/final/inputs.sha
 	$(call run,finish,$(LAYOUT) flow/finish.tcl,$(BUILD)/final/finish.log)

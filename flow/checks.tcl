@@ -40,10 +40,14 @@ proc check_constraints {stage} {
 # analysis holds still too: sign-off holds scan_en and test_mode to the limits
 # in every mode, while the timer gives a held net no slew. The main mode loses
 # its case analysis here, so this comes last in a session.
-proc check_limits {file} {
+proc limit_violations {file} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                     + [sta::max_fanout_violation_count]}]
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+          + [sta::max_fanout_violation_count]}
+}
+
+proc check_limits {file} {
+    set count [limit_violations $file]
     if {$count} { error "check: $count pins break their slew, capacitance or fanout limit ($file)" }
 }

@@ -9,7 +9,7 @@ set stage $build/final
 file mkdir $stage
 
 read_views
-read_db $build/route/route.odb
+read_db $build/eco/eco.odb
 set ::clock_tree_built 1
 read_modes
 source $platform/setRC.tcl

@@ -1,5 +1,5 @@
 #------------------------------------------------------------------------------
-# route.tcl -- global and detailed routing with timing repair
+# route.tcl -- global and detailed routing
 #------------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -67,8 +67,6 @@ report_scenes $stage/global_repaired.rpt
 #------------------------------------------------------------------------------
 
 detailed_route -output_drc $stage/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-
-hook_repair_routed $rc_rules $setup_margin $hold_margin $slew_margin $cap_margin $stage/drc.rpt
 
 #------------------------------------------------------------------------------
 # Checks, reports and checkpoint

@@ -2,15 +2,16 @@
 # timing.tcl -- modes, corners and timing reports
 #------------------------------------------------------------------------------
 
-# Setup is judged in the slow scenes and hold in every scene. The fresh modes
-# differ from the aged ones only in the late derate, which eases hold, so the
-# fast corner alone times them.
+# Setup is judged in the slow scenes and hold in every scene. Every mode is
+# timed at both corners, aged and fresh.
 set timing_scenes {
     func_ss         func         slow
     func_ff         func         fast
+    func_fresh_ss   func_fresh   slow
     func_fresh_ff   func_fresh   fast
     shift_ss        shift        slow
     shift_ff        shift        fast
+    shift_fresh_ss  shift_fresh  slow
     shift_fresh_ff  shift_fresh  fast
 }
 set mode_sdc {
@@ -95,18 +96,27 @@ proc time_extracted {spef} {
     foreach {scene mode corner} $timing_scenes { read_spef -corner $scene $spef }
 }
 
-# Worst setup, total negative setup and worst hold of each scene, in ps.
-proc report_scenes {file} {
+# Worst setup, total negative setup, worst hold and total negative hold of
+# each scene, in ps.
+proc scene_slacks {} {
     global timing_scenes
-    set out [open $file w]
-    puts $out [format "%-16s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]
+    set slacks {}
     foreach {scene mode corner} $timing_scenes {
         set handle [sta::find_scene $scene]
-        set setup [sta::time_sta_ui [sta::worst_slack_scene $handle max]]
-        set hold  [sta::time_sta_ui [sta::worst_slack_scene $handle min]]
-        set stns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]]
-        set htns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle min]]
-        set line  [format "%-16s %10.1f %10.1f %10.1f %10.1f" $scene $setup $stns $hold $htns]
+        dict set slacks $scene [list \
+            [sta::time_sta_ui [sta::worst_slack_scene $handle max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $handle min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle min]]]
+    }
+    return $slacks
+}
+
+proc report_scenes {file} {
+    set out [open $file w]
+    puts $out [format "%-16s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]
+    dict for {scene figures} [scene_slacks] {
+        set line [format "%-16s %10.1f %10.1f %10.1f %10.1f" $scene {*}$figures]
         puts $out $line
         puts "timing: $line"
     }
