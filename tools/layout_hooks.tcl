@@ -17,15 +17,6 @@ proc hook_net_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
 
-# Repair on extracted parasitics; each round is routed and extracted again,
-# and a round that loses is taken back.
-proc hook_repair_routed {rules setup_margin hold_margin slew_margin cap_margin drc_file} {
-    repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -setup_margin $setup_margin -hold_margin $hold_margin \
-        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-        -route_args [list -output_drc $drc_file]
-}
-
 # Repair of a routed database: cells keep their places, and hold repair pads
 # only the ends that miss the margin.
 proc hook_eco_repair {setup_margin hold_margin} {
