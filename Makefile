@@ -121,17 +121,51 @@ $(POWER_SOURCES): $(FINAL).def flow/power_sources.tcl $(SETTINGS)
 signoff-inputs: $(BUILD)/synth/recovery_engine.v $(FINAL).def $(FINAL).gds $(POWER_SOURCES)
 
 # Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
-# corner (each from a session of its own), netlist, SPEF and SDC.
+# corner (each from a session of its own), netlist, SPEF and the resolved SDC
+# of each mode.
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: $(HANDOFF)/recovery_engine_SS.lib $(HANDOFF)/recovery_engine_TT.lib $(HANDOFF)/recovery_engine_FF.lib $(FINAL).gds
+	$(MAKE) -j4 reports
 	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cp $(foreach mode,$(REPORT_MODES),$(REPORTS)/sdc/$(mode).sdc) $(HANDOFF)/
 
 $(HANDOFF)/recovery_engine_%.lib: $(FINAL).def flow/handoff.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF)
 	$(call run,handoff $*,HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
+
+#------------------------------------------------------------------------------
+# Timing reports and resolved constraints
+#------------------------------------------------------------------------------
+
+# Each mode in a timer session of its own, from the final netlist and SPEF.
+# The resolved constraints are read back alone and must give the figures of
+# the source constraints; a copy without one input delay must not.
+TIMER        = sta -no_splash -exit
+REPORTS      = $(BUILD)/reports
+REPORT_MODES = func func_fresh shift shift_fresh
+REPORT_DEPS  = $(FINAL).def flow/sessions.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+
+.PHONY: reports sdc-readback sdc-readback-selftest
+reports: $(foreach mode,$(REPORT_MODES),$(REPORTS)/$(mode).figures)
+sdc-readback: $(foreach mode,$(REPORT_MODES),$(REPORTS)/$(mode).readback)
+
+$(REPORTS)/%.figures: $(REPORT_DEPS) flow/reports.tcl
+	@mkdir -p $(REPORTS)
+	$(call run,reports $*,REPORT_MODE=$* $(TIMER) flow/reports.tcl,$(REPORTS)/$*.log)
+
+$(REPORTS)/%.readback: $(REPORTS)/%.figures flow/sdc_readback.tcl
+	$(call run,readback $*,REPORT_MODE=$* $(TIMER) flow/sdc_readback.tcl,$@.log)
+	@tail -4 $@.log > $@
+
+sdc-readback-selftest: $(REPORTS)/func.figures flow/sdc_readback.tcl
+	awk '/^set_input_delay .* -max .*hdr_valid/ && !done { done = 1; next } { print }' $(REPORTS)/sdc/func.sdc > $(REPORTS)/selftest.sdc
+	@if cmp -s $(REPORTS)/sdc/func.sdc $(REPORTS)/selftest.sdc; then echo "readback self-test: no input delay was dropped"; exit 1; fi
+	@if REPORT_MODE=func READBACK_SDC=$(REPORTS)/selftest.sdc $(TIMER) flow/sdc_readback.tcl > $(REPORTS)/selftest.log 2>&1; then \
+	    echo "readback self-test: the copy without the input delay of hdr_valid passed"; exit 1; fi
+	@grep -q "readback: .*hdr_valid" $(REPORTS)/selftest.log || { echo "readback self-test: failed for another reason"; tail $(REPORTS)/selftest.log; exit 1; }
+	@echo "readback self-test: the copy without the input delay of hdr_valid fails as it must"
 
 # The README's picture: placement, macros and clock, without signal wires.
 doc/layout.png: $(FINAL).def flow/picture.tcl

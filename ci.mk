@@ -23,11 +23,14 @@ ci-early: $(BUILD)/place/place.odb
 
 .PHONY: signoff
 
-# Every stage to GDS, then the sign-off command and the project's own checks.
-# The own checks run even when the sign-off fails, so both verdicts are seen.
+# Every stage to GDS, then the sign-off command, the project's own checks and
+# the readback of the resolved constraints. The own checks run even when the
+# sign-off fails, so both verdicts are seen.
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-inputs handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/recovery_engine; status=$$?; \
 	$(MAKE) checks check-selftest || status=1; \
+	$(MAKE) -j4 sdc-readback || status=1; \
+	$(MAKE) sdc-readback-selftest || status=1; \
 	exit $$status

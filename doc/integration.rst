@@ -136,7 +136,8 @@ LEF        abstract with outline, pins and routing blockages over the block
 Liberty    timing of the ports at SS, TT and FF, one file a corner
 netlist    routed netlist in Verilog
 SPEF       extracted parasitics of the routed block
-SDC        constraints of the block, one file per mode family
+SDC        resolved constraints of each mode (``func``, ``func_fresh``, ``shift``,
+           ``shift_fresh``), every value a number, read back alone in the flow
 =========  ===================================================================
 
 The SRAM views are typical-only, so the timing and power figures that rest on
