@@ -314,9 +314,17 @@ CRC_ERROR), and ``cmd_ready`` rises when the sweep ends. STATUS[0] falls a few
 ``reg_clk`` cycles later.
 
 After ``reg_rst_n`` falls, a request may or may not be acknowledged up to
-edge 3, and after edge 3 ``reg_ack`` stays low until the reset ends. The
+edge 3, and after edge 3 ``reg_ack`` stays low until the reset ends. After
+``reg_rst_n`` rises, the register domain is still in reset at edges 1 and 2,
+and a request is first seen at edge 3. A request to a register-domain address
+that is held from the rise is therefore seen at edge 3 and acknowledged as
+section 7.1 gives, and ``reg_ack`` is sampled low at every edge up to edge 3. The
 core keeps running through a register-domain reset, and through a core reset
 the register domain keeps answering its own addresses.
+
+With ``test_mode`` high the synchronizers are bypassed, and each domain is in
+reset at exactly the edges at which its pin is low. A request that is held
+from the rise of ``reg_rst_n`` is then first seen at edge 1.
 
 
 9. Requests that meet
