@@ -827,7 +827,8 @@ centre band between the macro rows, 100.71 - 2 x 33.60     33.5 um
 =========================================================  ===============
 
 Utilization counts cells, taps and macros over the core. It is 52.1% on the
-routed database of run r003.
+routed database of run r003, and 51.4% on that of run r006, whose ECO stage
+adds only the hold buffers that ends under the margin need.
 
 19.2 Pins per edge
 ------------------

@@ -19,4 +19,5 @@ r002   c93de97     finish     +34.8        0         +17.2 (FF)       0         
 r003   c93de97     signoff    +34.8        0         +17.2 (FF)       0         268    3,794        r003_first_signoff.rst
 r004   1342d3a     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r004_signoff_pass.rst
 r005   e9e3c82     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r005_signoff_handoff.rst
+r006   ee5f92d     signoff    +64.2        0         +14.4 (FF)       0         0      3,746        r006_eco_reports.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

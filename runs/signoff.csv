@@ -2,16 +2,16 @@ name,figure,value
 recovery_engine,bench_cycles,21905
 recovery_engine,bench_headers_per_cycle,1
 recovery_engine,bench_verdict_latency_cycles,8
-recovery_engine,cell_area_um2,3792.77
+recovery_engine,cell_area_um2,3745.57
 recovery_engine,core_area_um2,15216.5
 recovery_engine,die_area_um2,16322.9
 recovery_engine,excepted_endpoints,5068
 recovery_engine,exceptions,16
-recovery_engine,hold_slack_ns,0.016138
+recovery_engine,hold_slack_ns,0.014413
 recovery_engine,max_delays_ns,1.176
 recovery_engine,period_ns,1.176
-recovery_engine,power_mw,35.2342
-recovery_engine,setup_slack_ns,0.063994
+recovery_engine,power_mw,35.2018
+recovery_engine,setup_slack_ns,0.064206
 recovery_engine,synth_cells,15188
 recovery_engine,timed_endpoints,36840
-recovery_engine,wire_length_um,224075
+recovery_engine,wire_length_um,223561
