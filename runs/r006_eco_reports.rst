@@ -51,7 +51,9 @@ shift_fresh_ff    716.7         716.7        15.5         15.5
 It added 3 hold buffers, resized 2 cells and rerouted 10 nets in 47 seconds,
 with no routing violation and no limit broken before or after. The five ends
 were scan inputs (SI) of chain flops. Only 0.42 um2 of cells moved in
-legalization.
+legalization. Run once more on its own result, outside this run, the stage
+found nothing under the margins, said so and kept the database unchanged
+(hold at FF 15.1 ps before and after).
 
 
 Sign-off against r005
