@@ -27,8 +27,8 @@ set block [ord::get_db_block]
 # Timing before
 #------------------------------------------------------------------------------
 
-# The repair aims at the margins of the earlier stages: setup in the slow
-# scenes, hold in every scene, and the limits with case analysis lifted.
+# Misses against the margins of the earlier stages, setup in the slow scenes
+# and hold in every scene, and limits with case analysis lifted
 proc misses {slacks limits} {
     global timing_scenes setup_margin hold_margin
     set found {}
@@ -52,8 +52,7 @@ set found [misses $before $limits_before]
 # Repair
 #------------------------------------------------------------------------------
 
-# Masters and locations before the repair, so that new, resized and moved
-# cells can be told from the rest.
+# Masters and places before the repair
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -73,7 +72,7 @@ if {![llength $found]} {
     }
     hook_eco_repair $setup_margin $hold_margin
 
-    # Only new and resized cells are legalized; every other cell is LOCKED
+    # Only new and resized cells are legalized. Every other cell is LOCKED
     # around the legalizer and gets its own status back after it.
     set locked {}
     foreach inst [$block getInsts] {
@@ -89,8 +88,7 @@ if {![llength $found]} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
-    # Every net on a changed cell loses its wires and is routed again; all
-    # other wires stay.
+    # Nets of changed cells routed again, all other wires kept
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -154,7 +152,7 @@ close $summary
 report_scenes $stage/timing.rpt
 report_design_area
 
-# A margin left unmet is reported; a negative slack stops the flow.
+# A margin left unmet is reported, and a negative slack stops the flow.
 foreach miss [misses $after $limits_after] { puts "eco: after the repair, $miss" }
 dict for {scene figures} $after {
     if {[lindex $figures 0] < 0 || [lindex $figures 2] < 0} { error "eco: $scene fails after the repair" }

@@ -94,7 +94,7 @@ set classes [list \
     scan_out         [list -to [get_ports scan_out*]] \
     scan_chain       [list -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SI"]]]
 
-# Slack, start and end of the worst path, or unconstrained.
+# Slack, start and end of the worst path
 proc worst_path {check scene args} {
     set paths [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 -endpoint_path_count 1 {*}$args]
     set worst {}

@@ -9,7 +9,7 @@ set reports $build/reports
 set sdc     $reports/sdc/$mode.sdc
 if {[info exists ::env(READBACK_SDC)]} { set sdc $::env(READBACK_SDC) }
 
-# The file must stand alone: no sourced file, variable or path of the flow.
+# No sourced file, variable or path of the flow
 set file [open $sdc]
 set text [read $file]
 close $file
@@ -26,7 +26,7 @@ foreach {pattern what} {
 open_final_netlist $mode
 read_sdc $sdc
 
-# Same figures as the source constraints gave, within 1 ps.
+# Figures of the source constraints, within 1 ps
 set expected {}
 set file [open $reports/$mode.figures]
 while {[gets $file line] >= 0} { dict set expected [lindex $line 0] [lindex $line 1] }

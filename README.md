@@ -25,7 +25,7 @@ The block is **signed off**: `make signoff` on a clean checkout of commit
 ee5f92d gave `SIGNOFF PASS` with 28 checks passed against the current limits,
 the die area goal included (run r006, record `runs/r006_eco_reports.rst`), and
 the project's own checks and the readback of the resolved SDC passed on that
-layout. Later commits change only documents and run records. The RTL is
+layout. Later commits change only documents, run records and script comments. The RTL is
 frozen at commit 9033fae, the last RTL change; the outline is a core of
 151.092 x 100.710 um in a die of 155.412 x 105.030 um (16,322.9 um2).
 `signoff/pending` is empty. The table below gives each target against its
