@@ -120,20 +120,45 @@ $(POWER_SOURCES): $(FINAL).def flow/power_sources.tcl $(SETTINGS)
 
 signoff-inputs: $(BUILD)/synth/recovery_engine.v $(FINAL).def $(FINAL).gds $(POWER_SOURCES)
 
-# Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
-# corner (each from a session of its own), netlist, SPEF and the resolved SDC
-# of each mode.
-HANDOFF = $(BUILD)/handoff
+#------------------------------------------------------------------------------
+# Hand-off views
+#------------------------------------------------------------------------------
 
-.PHONY: handoff
-handoff: $(HANDOFF)/recovery_engine_SS.lib $(HANDOFF)/recovery_engine_TT.lib $(HANDOFF)/recovery_engine_FF.lib $(FINAL).gds
+# Each Liberty view comes from a timer session with one corner and one age
+# loaded; the SS aged session also writes the abstract. The LEF and Liberty
+# views are committed in views/ and sign-off holds them equal to these.
+HANDOFF       = $(BUILD)/handoff
+VIEW_NAMES    = $(foreach corner,SS TT FF,$(foreach age,aged fresh,recovery_engine_$(corner)_$(age).lib)) recovery_engine.lef
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(VIEW_NAMES))
+
+.PHONY: handoff handoff-views views
+handoff: signoff-inputs
+	$(MAKE) -j3 handoff-views
 	$(MAKE) -j4 reports
+	$(MAKE) $(HANDOFF)/clock_wire_length.rpt
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports
 	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(HANDOFF)/
-	cp $(foreach mode,$(REPORT_MODES),$(REPORTS)/sdc/$(mode).sdc) $(HANDOFF)/
+	cp $(BUILD)/synth/recovery_engine.v $(HANDOFF)/recovery_engine_synth.v
+	cp $(foreach mode,$(REPORT_MODES),$(REPORTS)/sdc/$(mode).sdc) $(HANDOFF)/sdc/
+	for mode in $(REPORT_MODES); do rm -rf $(HANDOFF)/reports/$$mode; cp -r $(REPORTS)/$$mode $(HANDOFF)/reports/; done
+	python3 flow/manifest.py $(HANDOFF)
 
-$(HANDOFF)/recovery_engine_%.lib: $(FINAL).def flow/handoff.tcl constraints/func.sdc
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/recovery_engine_%.lib: $(FINAL).def flow/handoff.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF)
-	$(call run,handoff $*,HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
+	$(call run,handoff $*,HANDOFF_CORNER=$(word 1,$(subst _, ,$*)) HANDOFF_AGE=$(word 2,$(subst _, ,$*)) $(LAYOUT) flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
+
+$(HANDOFF)/recovery_engine.lef: $(HANDOFF)/recovery_engine_SS_aged.lib
+
+# Clock wire length by layer, trunk and leaf nets apart, from the clock layer check
+$(HANDOFF)/clock_wire_length.rpt: $(FINAL).def checks/clock_layers.tcl
+	@mkdir -p $(HANDOFF)
+	$(call run_check,clock_layers,CHECK_DEF=$(FINAL).def CHECK_REPORT=$@ $(LAYERS),$(HANDOFF)/clock_wire_length.log)
+
+# Copies the views just built into views/ for a commit.
+views: handoff-views
+	cp $(HANDOFF_VIEWS) views/
 
 #------------------------------------------------------------------------------
 # Timing reports and resolved constraints

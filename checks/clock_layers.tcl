@@ -138,38 +138,52 @@ dict for {name kind} $kind_of {
 
 set counts [dict create trunk 0 leaf 0]
 dict for {name kind} $kind_of { dict incr counts $kind }
-puts "clock_layers: [dict get $counts trunk] trunk nets and [dict get $counts leaf] leaf nets from [join $clock_ports {, }]"
+set table [list "[dict get $counts trunk] trunk nets and [dict get $counts leaf] leaf nets from [join $clock_ports {, }]"]
 
 set order [lsort -dictionary [dict keys $layers]]
-puts [format "clock_layers: %-12s %s" "um" [join [lmap layer $order { format %9s $layer }] ""]]
+lappend table [format "%-12s %s%9s" "um" [join [lmap layer $order { format %9s $layer }] ""] total]
 foreach group {trunk "pin access" leaf} {
+    set total 0.0
     set row [lmap layer $order {
-        format %9.1f [expr {[dict exists $length $group $layer] ? [dict get $length $group $layer] : 0.0}]
+        set um [expr {[dict exists $length $group $layer] ? [dict get $length $group $layer] : 0.0}]
+        set total [expr {$total + $um}]
+        format %9.1f $um
     }]
-    puts [format "clock_layers: %-12s %s" $group [join $row ""]]
+    lappend table [format "%-12s %s%9.1f" $group [join $row ""] $total]
 }
+foreach line $table { puts "clock_layers: $line" }
 
 set off 0.0
 if {[dict exists $length trunk]} {
     dict for {layer um} [dict get $length trunk] { if {$layer ni $trunk_layers} { set off [expr {$off + $um}] } }
 }
-set failures 0
+set problems {}
 if {[llength $unrouted]} {
-    incr failures
-    puts "clock_layers: [llength $unrouted] clock nets have no wiring: [join [lrange $unrouted 0 4] {, }]"
+    lappend problems "[llength $unrouted] clock nets have no wiring: [join [lrange $unrouted 0 4] {, }]"
 }
 if {[dict size $off_layer]} {
-    incr failures
-    puts [format "clock_layers: %.1f um of trunk wire off %s on %d nets: %s" $off [join $trunk_layers /] \
+    lappend problems [format "%.1f um of trunk wire off %s on %d nets: %s" $off [join $trunk_layers /] \
         [dict size $off_layer] [join [lrange [dict keys $off_layer] 0 4] {, }]]
 }
 if {[dict get $counts trunk] == 0} {
-    incr failures
-    puts "clock_layers: no trunk net found above the leaf level"
+    lappend problems "no trunk net found above the leaf level"
+}
+set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
+foreach line $problems { puts "clock_layers: $line" }
+
+# Report for the hand-off, with the terms of the table
+if {[info exists ::env(CHECK_REPORT)]} {
+    set report [open $::env(CHECK_REPORT) w]
+    puts $report "Clock wire length by layer in [file tail $::env(CHECK_DEF)], written by checks/clock_layers.tcl\n"
+    puts $report "A trunk net drives only clock buffers and inverters, a leaf net drives flops,"
+    puts $report "clock gates or macros. Pin access is trunk wire below [join $trunk_layers { and }] that ends"
+    puts $report "within $pin_access_um um of a pin of its net. Vias are not counted.\n"
+    puts $report [join $table \n]
+    puts $report ""
+    foreach line $problems { puts $report $line }
+    puts $report "Trunks contained on [join $trunk_layers { and }]: $verdict"
+    close $report
 }
 
-if {$failures} {
-    puts "clock_layers: FAIL"
-    exit 1
-}
-puts "clock_layers: PASS"
+puts "clock_layers: $verdict"
+if {$verdict eq "FAIL"} { exit 1 }

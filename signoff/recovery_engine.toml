@@ -83,3 +83,12 @@ reason = "held in the register domain from before the request level rises until 
 scheme = "qualified"
 from   = ["u_register_port.core_read_data"]
 reason = "captured in the core before the acknowledge level rises and held until the request falls; the register domain loads it only when the synchronized acknowledge is seen"
+
+# Hand-off views: the committed abstract and Liberty equal the ones just built
+[[rebuilt]]
+committed = "views/recovery_engine.lef"
+built     = "build/flow/handoff/recovery_engine.lef"
+
+[[rebuilt]]
+committed = "views/recovery_engine_*.lib"
+built     = "build/flow/handoff/recovery_engine_*.lib"
