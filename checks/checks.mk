@@ -24,11 +24,11 @@ CHECK_STA      = $(CHECK_ENV) sta -no_splash -exit
 .PHONY: checks checks-placed checks-routed check-selftest check-selftest-placed check-selftest-routed
 .PHONY: check-floorplan check-derates check-slvt check-clock-latency check-clock-layers
 .PHONY: check-floorplan-selftest check-derates-selftest check-slvt-selftest
-.PHONY: check-clock-latency-selftest check-clock-layers-selftest
+.PHONY: check-clock-latency-selftest check-clock-layers-selftest check-scan-shift-routed
 
 checks: checks-placed checks-routed
 checks-placed: check-reset-x check-floorplan check-scan-shift check-derates check-slvt
-checks-routed: check-clock-latency check-clock-layers
+checks-routed: check-clock-latency check-clock-layers check-scan-shift-routed
 
 check-selftest: check-selftest-placed check-selftest-routed
 check-selftest-placed: check-reset-x-selftest check-floorplan-selftest check-scan-shift-selftest \
@@ -131,6 +131,15 @@ check-clock-layers-selftest: $(ROUTED_DEF)
 	@mkdir -p $(CHECKS)/clock_fault
 	@python3 checks/faults/clock_root_low.py $(ROUTED_DEF) $(CHECKS)/clock_fault/root_low.def clk
 	$(call selftest,clock_layers,CHECK_DEF=$(ROUTED_DEF) $(LAYERS),CHECK_DEF=$(CHECKS)/clock_fault/root_low.def $(LAYERS),$(CHECKS)/clock_fault/layers,trunk wire off)
+
+#------------------------------------------------------------------------------
+# Scan shift on the routed netlist
+#------------------------------------------------------------------------------
+
+# The same shift through the final netlist, with the tree and the ECO's hold
+# buffers on the scan inputs. The chain order is the one stitched at placement.
+check-scan-shift-routed: $(ROUTED_DEF) $(SCAN_CHAINS)
+	$(MAKE) check-scan-shift PLACED_DEF=$(ROUTED_DEF) CHECKS=$(CHECKS)/routed
 
 #------------------------------------------------------------------------------
 # Netlists for the scan shift simulation
