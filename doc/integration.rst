@@ -9,139 +9,397 @@ Recovery engine integration notes
 1. Block
 ========
 
-The recovery engine (``recovery_engine``) is delivered as one flat hard block
-for the receive path of the HBA. Its first floorplan gives a core of about
-179 x 119 um, wider east-west, which is recomputed at the first synthesis and
-fixed at RTL freeze. Signals use M2 to M7, and M8 and M9 carry only power. The
-block has 687 signal pins and two rails, VDD and VSS.
+The recovery engine (``recovery_engine``) is one flat ASAP7 hard block for the
+receive path of a four-port 64GFC Fibre Channel HBA. It takes one received
+frame header per ``clk`` cycle (850 MHz) and returns a deliver, drop or hold
+verdict for each header 8 cycles later. ABTS and REC requests leave on the
+action port for the transmit frame builder, and firmware works through a
+32-bit register port on ``reg_clk`` and an event port. The block is built for
+a ten-year grade at 100 C junction and full duty (section 7).
+
+Run r006 built commit ee5f92d from a clean checkout and gave SIGNOFF PASS with
+28 checks passed, and the project's own checks passed on the same layout. The
+RTL is frozen at commit 9033fae. Every measured figure in these notes is from
+run r006, and its source is named as sign-off (the sign-off command), flow (the
+flow's own reports) or check (the project's own checks). The main figures of
+the block are listed below.
+
+======================  ==============================================  ==============
+Figure                  Value                                           Source
+======================  ==============================================  ==============
+die                     155.412 x 105.030 um (16,322.9 um2)             r006 sign-off
+core                    151.092 x 100.710 um, 2.160 um inside the die   r006 sign-off
+                        on every side
+core aspect             1.5003:1 east-west                              r006 check
+utilization             51.8% (sign-off), 51.4% (cells, taps and        r006 sign-off,
+                        macros over the core)                           r006 check
+standard-cell area      3,745.6 um2                                     r006 sign-off
+macros                  nine fakeregfile_128x64 (8.36 x 33.60 um) and   r006 sign-off
+                        one fakeram7_64x256 (33.25 x 46.80 um),
+                        4,084.2 um2
+synthesized cells       15,188                                          r006 sign-off
+flops                   3,899, every one on a scan chain                r006 sign-off
+signal pins             687, with VDD and VSS as M9 straps              r006 final DEF
+supply                  one domain, VDD and VSS (SS 0.63 V, TT 0.70 V,  specification,
+                        FF 0.77 V)                                      kit
+======================  ==============================================  ==============
+
+The specification is given in the *Recovery engine specification*, and the
+ports and registers in the interface specification.
 
 
-2. Clocks
+2. Pins
+=======
+
+The pins of each interface lie on one edge and are placed close to the logic
+that serves them, so they stand in groups rather than spread evenly along the
+edge. The north and south edges carry pins on M5 and M7, the west and east
+edges on M4 and M6, and every pin is one rectangle on the die edge
+(0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5,
+0.032 x 0.069 um on M7). The pins are listed below from the final DEF of run
+r006. Positions are measured from the die's south-west corner, along y on the
+west and east edges and along x on the south and north edges. The pitch is the
+least centre distance between two pins on one layer. Pins on the two layers of
+an edge interleave, so neighbours on different layers can stand 0.004 um
+apart.
+
+=====  =================  =====  ============  ===========  =============================================
+Edge   Interface          Pins   Layers        Pitch (um)   Span along the edge (um)
+=====  =================  =====  ============  ===========  =============================================
+west   headers            208    M4 121,       0.096 M4,    0.780 to 104.172, in groups at 0.8 to 4.8,
+                                 M6 87         0.128 M6     43.9 to 59.7, 62.9, 86.4 to 90.6 and
+                                                            101.2 to 104.2
+west   commands           22     M4 13, M6 9   0.096 M4,    58.256 to 62.480
+                                               0.128 M6
+east   actions            258    M4 152,       0.096 M4,    8.208 to 55.980, of which 225 pins at
+                                 M6 106        0.128 M6     30.6 to 56.0
+east   verdicts           20     M4 14, M6 6   0.096 M4,    52.908 to 88.332, in groups of 6 at 52.9 to
+                                               0.128 M6     56.7 and 14 at 85.8 to 88.3
+east   events             66     M4 34, M6 32  0.096 M4,    66.252 to 79.120
+                                               0.128 M6
+south  register port      75     M5 43, M7 32  0.096 M5,    2.192 to 20.940, in groups of 5 at 2.2 to
+                                               0.128 M7     2.4 and 70 at 16.3 to 20.9
+south  clocks and resets  4      M5 1, M7 3    single pins  15.888 to 67.088
+north  scan_in            16     M5 11, M7 5   0.096 M5,    0.780 to 1.552 (14 pins), 154.476 and
+                                               0.128 M7     154.572 (``scan_in[10]``, ``scan_in[0]``)
+north  scan_out           16     M5 10, M7 6   0.096 M5,    71.148 to 72.396
+                                               0.128 M7
+north  scan_en,           2      M5 1, M7 1    single pins  16.144 and 77.196
+       test_mode
+=====  =================  =====  ============  ===========  =============================================
+
+The edges hold 230 pins (west), 344 (east), 79 (south) and 34 (north). The
+single pins are placed as below.
+
+=============  =====  =====  =============
+Pin            Edge   Layer  Position (um)
+=============  =====  =====  =============
+``clk``        south  M7     x 67.088
+``rst_n``      south  M7     x 15.888
+``reg_rst_n``  south  M7     x 16.016
+``reg_clk``    south  M5     x 16.908
+``test_mode``  north  M7     x 16.144
+``scan_en``    north  M5     x 77.196
+=============  =====  =====  =============
+
+``clk`` stands in the middle of the south slot between banks 2 and 3, where
+the clock root follows it, and on M7 so that the trunk starts on its own
+layers. The headers come from the receive ports and the verdicts go to the
+receive buffer, so the block is best placed between them with its west edge
+toward the ports. The action port faces the transmit frame builder.
+
+
+3. Clocks
 =========
 
 The block takes the two clocks below. Neither is divided or generated inside
-the block, and they are asynchronous to each other.
+the block, and they are asynchronous to each other. Every crossing passes a
+synchronizer or a held handshake word and is bounded to one core period.
 
-=========  ========  ====================  ==========  =================================
-Port       SDC name  Functional            Scan shift  Notes
-=========  ========  ====================  ==========  =================================
-clk        core_clk  1.176 ns (850.3 MHz)  10 ns       insertion delay at most 350 ps
-reg_clk    reg_clk   10 ns (100 MHz)       10 ns       register port only
-=========  ========  ====================  ==========  =================================
+=========  ========  ====================  ==========  ===================
+Port       SDC name  Functional            Scan shift  Uncertainty
+=========  ========  ====================  ==========  ===================
+clk        core_clk  1.176 ns (850.3 MHz)  10 ns       35 ps setup, 8 ps
+                                                       hold
+reg_clk    reg_clk   10 ns (100 MHz)       10 ns       35 ps setup, 8 ps
+                                                       hold
+=========  ========  ====================  ==========  ===================
 
-Both clocks enter on the south edge. ``clk`` sits in the middle slot of the
-south macro row with the first clock buffer within 20 um. The chip's clock
-tree must account for the block's own insertion delay when it balances
-``clk`` against the registers that drive and take the block's ports.
+Each clock has its own tree inside the block, and above the leaf level both
+trees run on M6 and M7 only. The measured arrival, insertion delay, skew and
+slew are listed below in ps. Arrival is the propagated clock latency from the
+pin to the register clock pins (3,823 for ``core_clk`` and 76 for
+``reg_clk``). Port skew is the largest distance of a port register's arrival
+from the mean arrival (497 port registers on ``core_clk`` and 71 on
+``reg_clk``). The insertion delay over all clock pins runs from the earliest
+arrival under the early derate to the latest under the late derate, over
+every register and macro clock pin.
+
+=====================================================  ===============  =============  ==============
+Figure                                                 core_clk         reg_clk        Source
+=====================================================  ===============  =============  ==============
+mean arrival, SS aged                                  189.7            68.2           r006 sign-off
+mean arrival, SS fresh                                 183.6            66.1           r006 sign-off
+mean arrival, TT aged                                  140.8            50.1           r006 sign-off
+mean arrival, TT fresh                                 136.5            48.6           r006 sign-off
+mean arrival, FF aged                                  112.9            39.7           r006 sign-off
+mean arrival, FF fresh                                 109.6            38.5           r006 sign-off
+earliest to latest register arrival, SS aged           183.5 to 196.4   66.6 to 69.2   r006 sign-off
+skew over the registers, SS aged                       12.9             2.6            r006 sign-off
+port skew, SS, TT and FF aged                          4.7, 3.4, 3.6    1.6, 1.3, 1.1  r006 sign-off
+port skew limit                                        58.8             500            r006 sign-off
+insertion delay over all clock pins, SS aged           160.2 to 217.8   58.0 to 78.2   r006 check
+insertion delay limit                                  350              350            specification
+latest insertion, SS aged                              217.7            78.2           r006 flow
+skew of the mean arrivals, SS aged                     12.3             2.6            r006 flow
+worst clock-pin slew, SS aged (limit 45)               34.3             20.9           r006 flow
+worst clock-pin slew of both clocks, TT                22.6                            r006 sign-off
+=====================================================  ===============  =============  ==============
+
+The port budgets of section 5 are counted from the clock edge at the mean
+arrival at the block's registers, not from the edge at the ``clk`` pin.
+The parent's clock tree must therefore do the following:
+
+- Deliver ``clk`` to the pin earlier than to its own registers by the block's
+  mean arrival (189.7 ps at SS aged, 140.8 ps at TT, 112.9 ps at FF), and
+  ``reg_clk`` by 68.2, 50.1 and 39.7 ps, so that the registers at both ends of
+  a port path are clocked together. Any offset that remains is taken from the
+  external budget of that port. The Liberty views carry the insertion as clock
+  tree path arcs on ``clk`` and ``reg_clk``, without derate (158.0 to 206.9 ps
+  on ``clk`` in the SS view of run r006, over the input slew range of the
+  view).
+- Drive each clock pin with an edge no slower than a ``BUFx2_ASAP7_75t_L``
+  gives, which is the driver with which the block was signed off. A slower
+  edge adds to the insertion delay.
+- Keep the jitter of both clocks within the uncertainty of 35 ps for setup
+  and 8 ps for hold with which the block was signed off.
+- Keep ``clk`` running while ``rst_n`` is low and ``reg_clk`` while
+  ``reg_rst_n`` is low (section 4). No phase relation between the two clocks
+  is needed, and in scan shift both run at 100 MHz from the tester.
 
 
-3. Resets
+4. Resets
 =========
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released
-asynchronously. Each is synchronized inside the block on its own clock with
-synchronous assertion and release, so its clock must run while the pin is low,
-and the pin must stay low for at least two cycles of that clock. The effect of
-each reset alone is listed below.
+asynchronously. Each passes a synchronizer of two flops on its own clock,
+which asserts and releases the reset synchronously at the second edge, and
+all logic behind it is reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The clock must run while the pin is low, and the pin must
+stay low for at least two cycles of that clock. The two resets are
+independent, and either may be asserted alone in mid-traffic while the other
+domain runs. Below, edge n is the n-th rising edge of the domain's clock after
+the pin changes (the interface specification, section 8).
 
-==============  =====================================================================
-Reset           Effect while the other domain keeps running
-==============  =====================================================================
-``rst_n``       Headers are ignored and get no verdict. ``cmd_ready`` and the valid
-                outputs are low, queued actions and events are discarded, and the
-                qualifier table, counters and configuration return to their reset
-                values. After release the state banks are swept for 128 cycles, and
-                ``cmd_ready`` rises when the sweep ends. The register port answers
-                its own addresses and holds core accesses until the sweep ends.
-``reg_rst_n``   ``reg_ack`` is low. The core keeps its traffic and its
-                configuration. A core access in flight may take effect or not and is
-                not acknowledged.
-==============  =====================================================================
+4.1 Core reset
+--------------
 
-The receive buffer must expect no verdict for headers presented during a core
-reset or within 8 cycles before it. In ``test_mode`` the reset pins act on the
-logic directly.
+A core reset alone runs as below. The register domain keeps running.
+
+=================================  =================================================================
+Time                               Behaviour
+=================================  =================================================================
+edges 1 to 3 after the fall        a transfer or verdict may or may not complete
+after edge 3, while low            ``cmd_ready``, ``verdict_valid``, ``action_valid`` and
+                                   ``event_valid`` are low, headers are ignored, queued actions and
+                                   events are discarded, and the qualifier table, queues, counters
+                                   and core registers return to their reset values
+edges 2 and 3 after the rise       a header taken may or may not get a verdict
+edge 4 on                          every header taken gets its verdict
+sweep of 128 cycles after release  the state banks are cleared, headers get DELIVER NOT_TRACKED (or
+                                   DROP CRC_ERROR), ``cmd_ready`` stays low, and core register
+                                   accesses wait without acknowledge
+end of the sweep                   ``cmd_ready`` rises, and a command can be accepted at the first
+                                   edge with ``cmd_ready`` high. A waiting core register access is
+                                   performed, and STATUS[0] falls a few ``reg_clk`` cycles later.
+=================================  =================================================================
+
+Because a verdict follows its header by 8 cycles and none leaves after
+edge 3, a header taken within 8 cycles before the reset takes effect may get
+no verdict, and the receive buffer must not wait for one. Through the reset
+and the sweep the register port answers its own addresses normally, with
+STATUS[0] reading 1. A core access issued during the reset or the sweep is
+performed when the sweep ends, and a write that waited changes the freshly
+reset register. A core access issued in the first cycle after the sweep is
+acknowledged within 12 ``reg_clk`` cycles (the interface specification,
+sections 7.1 and 9.5).
+
+4.2 Register reset
+------------------
+
+A register reset alone runs as below. The core keeps its traffic and its
+configuration.
+
+==============================  ==============================================================
+Time                            Behaviour
+==============================  ==============================================================
+up to edge 3 after the fall     a request may or may not be acknowledged
+after edge 3, while low         ``reg_ack`` stays low. A core access in flight may take effect
+                                in the core or not, whole or not at all, and is not
+                                acknowledged.
+edges 1 and 2 after the rise    the register domain is still in reset
+edge 3 after the rise           a request is first seen. A register-domain address is
+                                acknowledged one or two cycles later, and a core address
+                                within 12 ``reg_clk`` cycles, which may include the return to
+                                idle of an interrupted handshake.
+==============================  ==============================================================
+
+A request held across the rise is performed as a new request, so a write may
+be applied twice with one value. With ``test_mode`` high both synchronizers
+are bypassed, each domain is in reset at exactly the edges at which its pin is
+low, and a request held from the rise of ``reg_rst_n`` is first seen at
+edge 1.
+
+The testbench runs that apply each reset alone in mid-traffic, with an OPEN in
+the first cycle of ``cmd_ready`` after a core reset and a register read held
+across the release of ``reg_rst_n``, passed on the RTL and on both netlists at
+sign-off in run r006. The project's reset check found no unknown control or
+scan output after the third edge of each reset (r006 check).
 
 
-4. Port timing
+5. Port timing
 ==============
 
-The external delays below are the chip's share of each port path, from the
-clock edge at the block's clock pin. The block is signed off against them in
-the functional modes.
+The external delays below are the parent's share of each port path in ps,
+counted from the clock edge at the mean arrival at the block's registers
+(section 3). The minimum external delay is 0 on every port. Every input,
+``clk`` and ``reg_clk`` included, is timed as driven by a
+``BUFx2_ASAP7_75t_L``, and every output carries 5 fF, in every mode. The
+scan ports take 40% of their chain's clock period in the functional modes,
+and every port takes 40% of the 10 ns shift period in scan shift.
 
-==============  ==================================  =========  ==============  ==========
-Interface       Ports                               Direction  External delay  Clock
-==============  ==================================  =========  ==============  ==========
-headers         ``hdr_*``                           in         470 ps          clk
-commands        ``cmd_*``                           in, out    530 ps          clk
-verdicts        ``verdict_*``                       out        590 ps          clk
-actions         ``action_*``                        in, out    470 ps          clk
-events          ``event_*``                         in, out    530 ps          clk
-register port   ``reg_*``                           in, out    4 ns            reg_clk
-scan            all ports in scan shift             in, out    4 ns            100 MHz
-==============  ==================================  =========  ==============  ==========
+=====================  ========================================  =====  ========  ==========  =========
+Interface              Ports                                     Dir    Clock     Functional  Shift
+=====================  ========================================  =====  ========  ==========  =========
+headers                ``hdr_*``                                 in     clk       470         4,000
+commands               ``cmd_valid``, ``cmd_opcode``,            in     clk       530         4,000
+                       ``cmd_port``, ``cmd_exchange_id``
+commands               ``cmd_ready``                             out    clk       530         4,000
+verdicts               ``verdict_*``                             out    clk       590         4,000
+actions                ``action_ready``                          in     clk       470         4,000
+actions                ``action_valid``, ``action_data``         out    clk       470         4,000
+events                 ``event_ready``                           in     clk       530         4,000
+events                 ``event_valid``, ``event_data``           out    clk       530         4,000
+register port          ``reg_req``, ``reg_write``,               in     reg_clk   4,000       4,000
+                       ``reg_addr``, ``reg_wdata``
+register port          ``reg_ack``, ``reg_rdata``                out    reg_clk   4,000       4,000
+scan, chains 0 to 14   ``scan_in[14:0]``, ``scan_out[14:0]``     in,    clk       470         4,000
+                                                                 out
+scan, chain 15         ``scan_in[15]``, ``scan_out[15]``         in,    reg_clk   4,000       4,000
+                                                                 out
+=====================  ========================================  =====  ========  ==========  =========
 
-The minimum external delay is 0 ps on every port. Every input is timed as
-driven by a ``BUFx2_ASAP7_75t_L``, and every output carries 5 fF, in every
-mode. A stronger load or a weaker driver needs the block's timing checked
-again with the Liberty view.
+``rst_n`` and ``reg_rst_n`` are asynchronous. Each is timed from the pin with
+an input delay of 0 and bounded to 1,176 ps, to its synchronizer's first
+stage in the functional modes and, through the test bypass, to every flop that
+it resets in scan shift. No hold check applies to them. ``scan_en`` and
+``test_mode`` are static, held at 0 in the functional modes and at 1 in scan
+shift. A stronger load or a weaker driver than assumed needs the block's
+timing checked again with the Liberty views.
+
+The measured slack of each port group is listed below in ps, from the flow's
+reports of run r006, with setup at SS and hold at FF under the aged derates.
+The sign-off command reports only the worst of all outputs, 236.6 ps of setup
+at SS (``action_data[5]``) and 46.1 ps of hold at FF (``reg_rdata[24]``),
+where the flow's reports give 232.1 ps and 46.8 ps.
+
+==========================  ==========  ==========  ==========  ==========
+Port group                  func setup  func hold   shift       shift hold
+                            SS          FF          setup SS    FF
+==========================  ==========  ==========  ==========  ==========
+headers in                  317.2       15.1        5,611.2     15.3
+commands in                 283.4       15.6        5,637.4     25.6
+``cmd_ready`` out           442.5       52.5        5,796.5     52.3
+verdicts out                342.6       51.6        5,756.6     51.5
+actions out                 232.1       56.1        5,526.1     56.0
+``action_ready`` in         74.1        23.3        5,368.2     23.5
+events out                  357.6       52.9        5,711.6     52.7
+``event_ready`` in          66.8        23.3        5,420.8     23.5
+register port in            5,541.9     17.2        5,541.7     22.8
+register port out           5,748.6     46.8        5,748.8     46.0
+scan in                     325.6       15.4        5,684.5     15.5
+scan out                    290.4       57.9        5,584.4     57.7
+reset pins                  1,057.2     none        202.7       none
+==========================  ==========  ==========  ==========  ==========
+
+``action_ready`` and ``event_ready`` have the least margin, because each
+reaches its queue's count in the same cycle.
 
 
-5. Pin edges
-============
+6. Scan and test
+================
 
-The pins are placed on the edges below.
+Every flop is an SDFH scan flop on one of 16 chains, and chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. A chain stays within one clock domain and
+does not end on the first stage of a synchronizer. The chains are listed below
+from the flow's chain list of run r006.
 
-=======  =================================================================
-Edge     Pins
-=======  =================================================================
-west     headers and commands
-east     verdicts, actions and events
-south    register port, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
-north    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=======  =================================================================
+=========  ==============  =========  ===========  ===============
+Chains     Port bits       Clock      Flops        ``scan_out``
+=========  ==============  =========  ===========  ===============
+0 to 13    0 to 13         core_clk   255 each     inverted
+14         14              core_clk   253          inverted
+15         15              reg_clk    76           true
+=========  ==============  =========  ===========  ===============
 
-The headers come from the receive ports and the verdicts go to the receive
-buffer, so the block is best placed between them with its west edge toward the
-ports. The action port faces the transmit frame builder.
+The 3,899 flops of the chains are every flop of the block. The macros are
+outside the chains.
+
+The SDFH flops have only a QN output, and each flop's QN drives the next
+flop's SI, so every flop inverts. A bit leaves ``scan_out`` one chain length
+after it entered, inverted once per flop, so chains 0 to 14 (odd lengths)
+return its complement and chain 15 returns it true. The project's scan shift
+check shifted a random pattern through all 16 chains of the placed netlist
+with ``scan_en`` and ``test_mode`` high and found every bit as expected
+(r006 check). The same check passes on the final netlist of that layout,
+with its clock tree and the hold buffers that the ECO stage put on scan
+inputs (``make check-scan-shift-routed``, part of ``make checks``).
+
+``scan_en`` high selects the scan input of every flop and is the test enable
+of every clock gate, which it holds open. ``test_mode`` is static in test and
+bypasses the two reset synchronizers only, so that ``rst_n`` and
+``reg_rst_n`` reset their domains directly. The three handshake synchronizers
+of the register port are not bypassed. Shift runs at 100 MHz on both clocks,
+so the longest chain of 255 flops loads in 2.55 us. ``scan_en`` and
+``test_mode`` must be low in functional operation.
 
 
-6. Power and IR drop
-====================
+7. Aging grade and timing
+=========================
 
-The block is fed at bump sites on its M9 straps, about 40 um apart in both
-directions for each rail, with VDD and VSS sites offset by half a pitch. Its
-static IR drop, measured from those sites, is held to 2% of the supply on each
-rail, with the macros assumed at 3.0 mW for the 64 x 256 macro and 1.6 mW for
-each 128 x 64 macro. In a hierarchy the drops of the levels add, so the chip's
-limit is shared between the levels. The grid above the block must keep its
-own drop to the sites within what is left of the chip's limit after the
-block's 2%.
+The block is graded for ten years at 100 C junction and full duty. Setup is
+signed off at SS (0.63 V, 100 C) with 5% OCV times a 7% aging derate on every
+cell, data and clock alike, and hold at FF (0.77 V, 0 C) both fresh and aged.
+Hold is checked aged as well, because the aged late derate also slows the
+capture clock. The SRAM views are typical-only, so the macros carry 10% OCV in
+place of 5%. The derates are listed below.
 
+======================  =====  ==========  ======================
+Applies to              Early  Late fresh  Late aged
+======================  =====  ==========  ======================
+standard cells          0.95   1.05        1.05 x 1.07 = 1.1235
+SRAM macros             0.90   1.10        1.10 x 1.07 = 1.177
+nets                    0.95   1.05        1.05
+======================  =====  ==========  ======================
 
-7. Hand-off views
-=================
+The project's derate check read back 1.1235 and 1.177 in mode ``func`` and
+1.05 and 1.10 in mode ``func_fresh`` (r006 check). The four modes and their
+slack are listed below in ps (r006 sign-off).
 
-``make handoff`` builds the views below from the routed block into
-``build/flow/handoff``. Each Liberty view is written in a session with only
-its corner loaded, from the functional SDC without its input drivers, so that
-the view holds neither another corner's delays nor the driver's.
+=============  ==========  =====  =====  =====  =====  =====  =====
+Mode           Derates     Setup  Setup  Setup  Hold   Hold   Hold
+                           SS     TT     FF     SS     TT     FF
+=============  ==========  =====  =====  =====  =====  =====  =====
+func           aged        64.2   245.4  342.3  35.6   23.4   14.4
+func_fresh     fresh       111.9  274.8  362.8  41.4   25.9   15.1
+shift          aged        213.2  522.9  691.9  35.6   23.4   14.4
+shift_fresh    fresh       271.8  562.2  720.3  41.4   25.9   15.1
+=============  ==========  =====  =====  =====  =====  =====  =====
 
-=========  ===================================================================
-View       Contents
-=========  ===================================================================
-GDS        merged layout of the block
-LEF        abstract with outline, pins and routing blockages over the block
-Liberty    timing of the ports at SS, TT and FF, one file a corner
-netlist    routed netlist in Verilog
-SPEF       extracted parasitics of the routed block
-SDC        resolved constraints of each mode (``func``, ``func_fresh``, ``shift``,
-           ``shift_fresh``), every value a number, read back alone in the flow
-=========  ===================================================================
-
-The SRAM views are typical-only, so the timing and power figures that rest on
-them are estimates.
+The worst setup path at SS runs through the qualifier expiry, from the tick
+counter to ``qexpire_entry[0]``, and the worst hold path at FF ends on the
+scan input of a chain flop. In the parent, setup is judged with the SS aged
+view, and hold with both the FF aged and the FF fresh views.
 
 
 8. Firmware rules
@@ -180,3 +438,273 @@ Firmware must keep the rules below.
   events are lost and counted in EVENTS_LOST, and the scanner stops.
 - A command can wait with ``cmd_ready`` low while headers stream into its bank.
   The wait is bounded and needs no timeout.
+
+
+9. Halos and keep-outs
+======================
+
+The floorplan follows the data flow from west to east (the specification,
+section 15). The state and bitmap macros stand at the north and south core
+edges and the two queues near the east edge, so every macro lies within about
+2.6 um of the die edge. The keep-outs inside the block are listed below, with
+the project's floorplan check of run r006.
+
+=================  =============================================  ==========================================
+Keep-out           Extent                                         Measured (r006 check)
+=================  =============================================  ==========================================
+macro halo         2.0 um around each of the ten macros, kept     0 cells in a halo
+                   free of cells and taps
+bank channel       18.154 um between each state macro and its     4 channels of 18.154 um, shortest row
+                   bitmap macro, for repeaters and hold buffers   15.930 um (at least 14 um)
+channel mouth      placement blockage of 14.154 x 12.000 um at    0 cells in a blockage, 0 um of each mouth
+                   each channel's open end, 6 um either side of   open
+                   the macro row's inner edge
+macro obstruction  M1 to M4 over each macro, from the macro's     none measured
+                   own abstract
+=================  =============================================  ==========================================
+
+The four mouth blockages lie at x 32.608 to 46.762 um and 87.472 to
+101.626 um, and at y 29.760 to 41.760 um and 63.120 to 75.120 um. They are
+the only blockages in the final DEF, and none of them blocks routing. The
+block's abstract obstructs every layer over its whole outline (section 10), so
+the parent neither places nor routes over it. No keep-out around the block is
+specified, and none was checked at the parent level. The outer rows of the
+assumed bump array reach beyond the outline (section 10), which the parent's
+bump plan must allow for.
+
+
+10. Routing layers and power connection
+=======================================
+
+Signals and clocks route on M2 to M7, and M8 and M9 carry only power. The use
+of each layer is listed below with the routed signal wire length (r006
+sign-off). The sign-off routing check found no net above M7 and the router no
+violation.
+
+=====  ==============================================================  ===============
+Layer  Use                                                             Signal wire
+                                                                       (um)
+=====  ==============================================================  ===============
+M1     standard-cell supply rails                                      0
+M2     signals, supply rails                                           31,312
+M3     signals                                                         46,227
+M4     signals, west and east pins, macro pins and macro supply rails  43,769
+M5     signals, north and south pins, power straps 0.12 um wide        42,894
+       every 2.7 um
+M6     signals, west and east pins, clock trunks, power via stacks     42,347
+M7     signals, north and south pins, clock trunks, power via stacks   17,012
+M8     power straps 0.8 um wide every 5 um, east-west                  0
+M9     power straps 1.6 um wide, north-south, the block's power pins   0
+=====  ==============================================================  ===============
+
+M6 and M7 carry power only as via stacks between M5 and M8, so that their
+tracks stay free for the clock trunks and the bitmap routes. The clock trunks
+are 279.7 um on M6 and 283.6 um on M7, with 19.0 um of pin access on M2 to M5
+at the buffers (r006 check).
+
+The parent connects to the block's power only at its M9 straps, which are the
+VDD and VSS pins of the abstract. Each rail has eight straps 1.6 um wide,
+running from y 2.151 to 102.879 um, in pairs 6 um apart with one pair every
+40 um. The straps and the bump array assumed over them are listed below (from
+the power grid script and the final DEF of run r006).
+
+=====  ===============================================  ==================  ====================
+Rail   Strap centres, x (um)                            Bump columns,       Bump rows, y (um)
+                                                        x (um)
+=====  ===============================================  ==================  ====================
+VDD    24.706, 30.706, 64.706, 70.706, 104.706,         27.706, 67.706,     2.515, 42.515,
+       110.706, 144.706, 150.706                        107.706, 147.706    82.515
+VSS    4.706, 10.706, 44.706, 50.706, 84.706, 90.706,   7.706, 47.706,      22.515, 62.515,
+       124.706, 130.706                                 87.706, 127.706     102.515
+=====  ===============================================  ==================  ====================
+
+The assumed bumps stand every 40 um on each rail in both directions, with VSS
+half a pitch from VDD both ways, and each 16 um pad covers the pair of straps
+of its rail. That is 4 x 3 = 12 sites per rail. Sign-off feeds each rail at
+104 points, five across each pad on every strap under it, where they fall on
+the strap. The rows at y 2.515 and 102.515 um are centred near the south and
+north edges, so their pads reach about 5.5 um past the outline and only
+their inner half feeds the straps. The westmost and eastmost columns reach
+about 0.3 um past it. Because the abstract obstructs M9 over the whole block,
+the parent reaches the straps from its bump layer and not with M9 wires of its
+own.
+
+The abstract (LEF) of run r006 carries the outline of 155.412 x 105.030 um,
+the signal pins on M4 to M7, the M9 straps as power pins, and obstructions
+over the whole outline on M1 to M9 and on the threshold implant layers.
+
+
+11. Power
+=========
+
+Sign-off computes the power of mode ``func`` at TT (0.70 V, 25 C) with the
+activity of the testbench's workload run, 25.76 us long, with every one of
+93,330 pins annotated. The figures are listed below (r006 sign-off).
+
+=====================================================  ========
+Figure                                                 mW
+=====================================================  ========
+total                                                  35.20
+macros                                                 27.41
+macros, assumed power added by sign-off                17.40
+macros, from their typical-only Liberty                10.01
+standard cells                                         7.79
+standard cells, clock network                          1.80
+standard cells, sequential                             3.12
+standard cells, combinational                          2.87
+leakage (macros 1.29, standard cells 0.01)             1.30
+=====================================================  ========
+
+The assumed macro power is 3.0 mW for each 64 x 256 macro and 1.6 mW for each
+128 x 64 macro, 17.4 mW for the ten. Sign-off adds it to the power that the
+macros' Liberty gives, so the macro figure, and the IR drop of section 12, are
+judged at more than the assumed macro power. The workload used 906.8 nJ. The
+breakdown into macro and standard-cell parts is summed from sign-off's power
+of each instance.
+
+
+12. IR-drop share
+=================
+
+Static IR drop is limited to 2% of the supply on each rail at the chip. The
+drops of the block's grid and of the parent's grid add, so the 2% is shared
+between them. The block's share is its measured drop, and the parent's grid
+may drop the rest between its bumps and the block's M9 straps. The figures are
+listed below at the 0.70 V supply of the analysis.
+
+=====  ============  ==========  =================================  ============  ============
+Rail   Block drop    Block drop  Worst point                        Parent share  Parent share
+       (mV)          (%)                                            (%)           (mV)
+=====  ============  ==========  =================================  ============  ============
+VDD    4.36          0.622       bitmap bank 2 (52.942, 19.104)     1.378         9.64
+VSS    4.37          0.624       event queue (148.846, 85.680)      1.376         9.63
+=====  ============  ==========  =================================  ============  ============
+
+The block's drop is from run r006 (sign-off), computed statically with the
+workload power of section 11, the assumed macro power included, and with ideal
+sources at the 104 points per rail of section 10. The parent's share is 2%
+less that drop. It holds only while the parent feeds the straps under the
+assumed bump array. Other feed points, or more macro power than assumed,
+change the block's drop and need it measured again.
+
+
+13. Hand-off views
+==================
+
+``make handoff`` builds the views below in ``build/flow/handoff``, with a
+manifest (``MANIFEST.rst``) that gives each file, its contents, its generator,
+a digest and the commit that it was built from. The LEF and the six Liberty
+views are also committed in ``views/``, and sign-off holds them equal to the
+views just built. The views and the way that each carries the aging grade are
+listed below.
+
+====================================  ==============================================  ===================
+File                                  Contents                                        Aging grade
+====================================  ==============================================  ===================
+``recovery_engine.gds``               merged layout                                   not carried, one
+                                                                                      for both ages
+``recovery_engine.lef``               abstract with outline, pins, M9 power straps    not carried, one
+                                      and obstructions                                for both ages
+``recovery_engine_SS_aged.lib``       port timing at SS, checks with the late         aged
+                                      derates 1.1235 on cells and 1.177 on macros
+``recovery_engine_TT_aged.lib``       the same at TT                                  aged
+``recovery_engine_FF_aged.lib``       the same at FF                                  aged
+``recovery_engine_SS_fresh.lib``      port timing at SS, checks with the late         fresh
+                                      derates 1.05 on cells and 1.10 on macros
+``recovery_engine_TT_fresh.lib``      the same at TT                                  fresh
+``recovery_engine_FF_fresh.lib``      the same at FF                                  fresh
+``recovery_engine.v``                 final netlist, without fill and taps            not carried, one
+                                                                                      for both ages
+``recovery_engine_synth.v``           synthesized netlist                             not carried, one
+                                                                                      for both ages
+``recovery_engine.spef``              extracted parasitics of the routed block        not carried, one
+                                                                                      for both ages
+``sdc/func.sdc``                      resolved functional constraints, every value a  aged
+                                      number
+``sdc/func_fresh.sdc``                the same with the fresh derates                 fresh
+``sdc/shift.sdc``                     resolved scan shift constraints                 aged
+``sdc/shift_fresh.sdc``               the same with the fresh derates                 fresh
+``reports/<mode>/``                   timing reports of each mode at SS, TT and FF    aged in ``func``
+                                                                                      and ``shift``, fresh
+                                                                                      in the others
+``clock_wire_length.rpt``             clock wire length by layer, trunk and leaf      not carried
+                                      nets apart, with the trunk layer verdict
+``MANIFEST.rst``                      the list of views                               not carried
+====================================  ==============================================  ===================
+
+Each Liberty view is written in a timer session with one corner loaded, from
+the functional SDC of its age without the input drivers, because a view
+written with several corners loaded takes the slow delays into the fast view
+and one written with a driver counts it into every arc. Each view begins with
+a comment that names its generator and its derates. The view writer applies
+the derates to the timing checks that it writes (setup and hold of every
+input, minimum period and pulse width of the clocks) and none to the delay
+arcs, so the clock-to-output arcs and the clock tree paths are underated in
+both ages, and the aged and the fresh view of a corner differ only in their
+checks. The early derates (0.95 on cells, 0.90 on macros) and the net derates
+(0.95 and 1.05) are the same in both ages, but the hold checks still differ
+because the capture clock of a hold check is late. The parent must therefore
+use the views as below.
+
+- Apply the parent's own cell delay derate to the block's cell, as to its
+  own cells (early 0.95, late 1.1235 aged or 1.05 fresh). It then ages the
+  clock-to-output arcs. The block's nets in those arcs get the cell derate in
+  place of 1.05, which errs on the safe side by at most the net share of the
+  arc times 7%.
+- Leave the cell check derate of the block's cell at 1.0, since its checks
+  already carry the block's derates.
+- Judge setup with the SS aged view, and hold with both the FF aged and the
+  FF fresh views.
+
+The view writer leaves out the path exceptions that have ``-through`` or
+``-to``, which can only make a check of the view tighter than the block's
+own. The views cover the functional mode only. Each resolved SDC was read
+back alone with the final netlist and SPEF in run r006, and 27,932 figures
+per mode agreed with the source constraints within 1 ps (r006 flow).
+
+Run r006 built an earlier form of this hand-off with three aged Liberty views
+and no fresh ones, synthesized netlist, clock wire length report or manifest.
+The committed views were built from a rebuild of the same layout (its final
+DEF and netlist are identical to those of run r006).
+
+
+14. Estimates and open points
+=============================
+
+The figures that rest on estimates, and what was not measured, are listed
+below.
+
+===================================  ===================================================================
+Item                                 Status
+===================================  ===================================================================
+SRAM timing                          The SRAM views are typical-only, so every path through a macro (the
+                                     S2 address, the S3 read data with its 257 ps from the macro clock,
+                                     the S5 write pins and the queue macros) is an estimate. The macros
+                                     carry 10% OCV in place of 5% for this reason.
+macro power                          The assumed 3.0 and 1.6 mW per macro are added to the typical-only
+                                     Liberty power, so the macro power is an estimate. The total power
+                                     and the IR drop rest on it.
+power conditions                     Power is computed at TT only, from a simulation without cell
+                                     delays, so glitch power is left out. Leakage at the 100 C junction
+                                     of the grade is not measured.
+IR drop                              Static drop only, at TT and 0.70 V, with the feed points of the
+                                     assumed bump array. Dynamic drop and electromigration are not
+                                     judged.
+timing reports                       The reports in the hand-off use the flow's extraction, which gives
+                                     8.5 ps less setup slack at SS and 0.7 ps more hold slack at FF than
+                                     sign-off's. Sign-off's timing is the one judged. One set of RC
+                                     rules serves the slow and the fast corner.
+port slack by group                  Given by the flow's reports only. Sign-off reports the worst output
+                                     alone.
+scan                                 Equivalence was proved with ``scan_en`` and ``test_mode`` low only,
+                                     and no capture mode is timed. The shift simulation runs without
+                                     cell delays.
+Liberty views                        They cover the functional mode only. Shift timing at the parent
+                                     rests on the shift budgets of section 5 and the resolved SDC.
+layout checks                        The DRC deck ran on 36 of the die's 176 windows, with the macros
+                                     as black boxes. The kit has no LVS deck, so metal and vias were
+                                     traced to the cell pins and no device was extracted. The kit has
+                                     no antenna rules.
+parent level                         The clock arrival at the pins, a keep-out around the block and the
+                                     parent's share of IR drop were not checked at the parent level.
+===================================  ===================================================================

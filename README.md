@@ -19,50 +19,84 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 [runs/](runs/README.rst).
 
-## Status
+## Release 1.0
 
-The block is **signed off**: `make signoff` on a clean checkout of commit
-ee5f92d gave `SIGNOFF PASS` with 28 checks passed against the current limits,
-the die area goal included (run r006, record `runs/r006_eco_reports.rst`), and
-the project's own checks and the readback of the resolved SDC passed on that
-layout. Later commits change only documents, run records and script comments. The RTL is
-frozen at commit 9033fae, the last RTL change; the outline is a core of
+This tree is release 1.0 of the block. It is **signed off**: `make signoff`
+on a clean checkout of commit ee5f92d gave `SIGNOFF PASS` with 28 checks
+passed (run r006, record `runs/r006_eco_reports.rst`), and the project's own
+checks and the readback of the resolved SDC passed on that layout. Later
+commits add the hand-off views and their comparison in sign-off, the scan
+shift through the final netlist and documents; none changes the RTL, the
+constraints or the layout scripts, and a rebuild gives the same final DEF and
+netlist. The release run from a clean checkout (`make signoff`, then
+`signoff run signoff/recovery_engine.toml --release`, then `make handoff`)
+is recorded in `runs/`, which names the release commit.
+
+The RTL is frozen at commit 9033fae. The outline is a core of
 151.092 x 100.710 um in a die of 155.412 x 105.030 um (16,322.9 um2).
 `signoff/pending` is empty. The table below gives each target against its
-measured figure from run r006 at commit ee5f92d. Paths through the SRAMs rest
-on their typical-only timing views and are estimates.
+measured figure, with the run and commit that measured it. Paths through the
+SRAMs rest on their typical-only timing views and are estimates.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging | 1.176 ns, slack >= 0 | +64.2 ps (func SS) | met |
-| Setup, fresh | slack >= 0 | +111.9 ps (func_fresh SS) | met |
-| Scan shift, setup | 10 ns | +213.2 ps (shift SS), +271.8 ps (shift_fresh SS) | met |
-| Hold at FF, aged and fresh, both modes | slack >= 0 | +14.4 ps aged, +15.1 ps fresh, in func and shift | met |
-| Register port clock | 10 ns, asynchronous | crossings bounded to 1.176 ns, crossings check passes | met |
-| Uncertainty, port budgets, drivers, loads | as specified | sdc check passes in all four modes | met |
-| Max transition, data and clock | 70 ps, 45 ps at SS | electrical check passes at SS, TT and FF | met |
-| Max fanout | 20 | electrical check passes | met |
-| Clock insertion delay | 350 ps | 160 to 218 ps at SS (own check), 190 ps mean (sign-off) | met |
-| Clock trunk layers | M6 and M7 above the leaf level | 279.7 um M6, 283.6 um M7, 19.1 um pin access on M2 to M5 | met |
-| SLVT share | 25% of cells | 0% | met |
-| Outline | rectangle 1.5:1, 52% utilization | 1.5003:1, 51.4% (own check), 51.8% (sign-off) | met |
-| Die area, frozen at RTL freeze | 16,320 to 16,326 um2 | 16,322.9 um2 | met |
-| Routing layers | signals to M7, M8 and M9 power | routing check passes, 0 router violations | met |
-| Static IR drop | 2% per rail | 0.62% | met |
-| DRC and LVS | kit deck, no class beyond a stock block's | drc and lvs pass | met |
-| Verdict latency | 10 cycles | 8 cycles | met |
-| Header rate | 1 per cycle | 1.000 over 21,905 cycles | met |
-| Coverage | 90% lines and branches | 99.6%, 99.6% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | met |
-| Power, workload | none set | 35.2 mW (27.4 mW macros, with the assumed macro power) | estimate |
-| Resolved SDC read back alone | same slack within 1 ps | 27,932 figures per mode, none differ | met |
-| Cell count | about 15,200 planned, 30,000 at most | 15,188 synthesized | met |
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging | 1.176 ns, slack >= 0 | +64.2 ps (func SS) | r006, ee5f92d | met |
+| Setup, fresh | slack >= 0 | +111.9 ps (func_fresh SS) | r006, ee5f92d | met |
+| Scan shift, setup | 10 ns | +213.2 ps (shift SS), +271.8 ps (shift_fresh SS) | r006, ee5f92d | met |
+| Hold at FF, aged and fresh, both modes | slack >= 0 | +14.4 ps aged, +15.1 ps fresh, in func and shift | r006, ee5f92d | met |
+| Register port clock | 10 ns, asynchronous | crossings bounded to 1.176 ns, crossings check passes | r006, ee5f92d | met |
+| Uncertainty, port budgets, drivers, loads | as specified | sdc check passes in all four modes | r006, ee5f92d | met |
+| Max transition, data and clock | 70 ps, 45 ps at SS | electrical check passes at SS, TT and FF | r006, ee5f92d | met |
+| Max fanout | 20 | electrical check passes | r006, ee5f92d | met |
+| Clock insertion delay | 350 ps | 160 to 218 ps at SS (own check), 190 ps mean (sign-off) | r006, ee5f92d | met |
+| Clock trunk layers | M6 and M7 above the leaf level | 279.7 um M6, 283.6 um M7, 19.0 um pin access on M2 to M5 | r006, ee5f92d | met |
+| SLVT share | 25% of cells | 0% | r006, ee5f92d | met |
+| Outline | rectangle 1.5:1, 52% utilization | 1.5003:1, 51.4% (own check), 51.8% (sign-off) | r006, ee5f92d | met |
+| Die area, frozen at RTL freeze | 16,320 to 16,326 um2 | 16,322.9 um2 | r006, ee5f92d | met |
+| Routing layers | signals to M7, M8 and M9 power | routing check passes, 0 router violations | r006, ee5f92d | met |
+| Static IR drop | 2% per rail | 0.62% (4.37 mV at 0.70 V), 1.38% left to the parent's grid | r006, ee5f92d | met |
+| DRC and LVS | kit deck, no class beyond a stock block's | drc and lvs pass | r006, ee5f92d | met |
+| Verdict latency | 10 cycles | 8 cycles | r006, ee5f92d | met |
+| Header rate | 1 per cycle | 1.000 over 21,905 cycles | r006, ee5f92d | met |
+| Coverage | 90% lines and branches | 99.6%, 99.6% | r006, ee5f92d | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | r006, ee5f92d | met |
+| Power, workload | none set | 35.2 mW (27.4 mW macros, with the assumed macro power) | r006, ee5f92d | estimate |
+| Resolved SDC read back alone | same slack within 1 ps | 27,932 figures per mode, none differ | r006, ee5f92d | met |
+| Cell count | about 15,200 planned, 30,000 at most | 15,188 synthesized | r006, ee5f92d | met |
 
 The first estimate of 50,000 cells was corrected to about 15,200 after the
 first synthesis, because the qualifier table and the tracker's merge need much
 less logic than was assumed. The SEQ_CNT window stays at 64, the largest that
 keeps one bitmap macro per bank and the ten specified macros, and no logic was
-added to reach a size (doc/plan.rst, section 19.1).
+added to reach a size (the specification, section 19.1).
+
+### Closed and open
+
+Every target of the specification is met at sign-off and no item is pending.
+What stays open rests on the kit or on what the block level cannot see:
+
+- The SRAM views are typical-only, so the timing of every path through a
+  macro, the macro power, the total power and the IR drop are estimates.
+- Power and IR drop are judged at TT from a zero-delay workload simulation;
+  dynamic drop, electromigration and leakage at 100 C are not judged.
+- The DRC deck runs on 36 of the die's 176 windows, as the sign-off command
+  samples them, and LVS traces metal to cell pins without device extraction.
+- The Liberty views cover the functional mode. Their delay arcs carry no
+  derate, so the parent applies its own cell delay derate to them
+  (integration notes, section 13).
+- The clock arrival, the IR-drop share and any keep-out are not checked at the
+  parent level.
+
+## Hand-off
+
+`make handoff` builds the views for chip integration in `build/flow/handoff`
+with a manifest (`MANIFEST.rst`) that lists each file, its generator and its
+commit: the GDS, the abstract LEF, Liberty at SS, TT and FF aged and fresh,
+the final and synthesized netlists, the SPEF, the resolved SDC and the timing
+reports of every mode, and the clock wire length report by layer. The LEF and
+the Liberty views are committed in `views/` as generated files, and sign-off's
+`rebuilt` check holds them equal to the views just built. The integration
+notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Build and test
 
@@ -83,7 +117,8 @@ the Murphi models of the tracker (outside CI).
 | `make finish` | fill, final database, DEF, netlist, SPEF and GDS |
 | `make reports` | timing reports of every mode at SS, TT and FF from the final netlist and SPEF, the worst path of each class, and the resolved SDC of each mode, in `build/flow/reports` |
 | `make sdc-readback` | each resolved SDC read back alone against the source constraints (`sdc-readback-selftest` shows it failing on a dropped input delay) |
-| `make handoff` | the hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved SDC of each mode |
+| `make handoff` | the hand-off views and their manifest in `build/flow/handoff` |
+| `make views` | copies the LEF and Liberty views just built into `views/` for a commit |
 | `make signoff` | every stage and the hand-off views, then `signoff run signoff/recovery_engine.toml` and the own checks |
 | `make checks` | the project's own checks (`checks/README.rst`) |
 | `make model` | the Murphi models (`model/murphi/README.rst`) |
