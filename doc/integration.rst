@@ -17,12 +17,15 @@ action port for the transmit frame builder, and firmware works through a
 32-bit register port on ``reg_clk`` and an event port. The block is built for
 a ten-year grade at 100 C junction and full duty (section 7).
 
-Run r006 built commit ee5f92d from a clean checkout and gave SIGNOFF PASS with
-28 checks passed, and the project's own checks passed on the same layout. The
-RTL is frozen at commit 9033fae. Every measured figure in these notes is from
-run r006, and its source is named as sign-off (the sign-off command), flow (the
-flow's own reports) or check (the project's own checks). The main figures of
-the block are listed below.
+These notes describe release 1.0, commit b3929d5. Its release run r007
+built that commit from a clean checkout and gave SIGNOFF PASS with 30 checks
+passed, both in the whole run and at the release bars, and the project's own
+checks passed on the same layout. The RTL is frozen at commit 9033fae. The
+figures in these notes were taken from run r006 (commit ee5f92d), whose final
+DEF is identical to that of r007 and whose sign-off figures r007 repeated
+exactly. Each figure names its source as sign-off (the sign-off command), flow
+(the flow's own reports) or check (the project's own checks). The main figures
+of the block are listed below.
 
 ======================  ==============================================  ==============
 Figure                  Value                                           Source
@@ -662,10 +665,9 @@ own. The views cover the functional mode only. Each resolved SDC was read
 back alone with the final netlist and SPEF in run r006, and 27,932 figures
 per mode agreed with the source constraints within 1 ps (r006 flow).
 
-Run r006 built an earlier form of this hand-off with three aged Liberty views
-and no fresh ones, synthesized netlist, clock wire length report or manifest.
-The committed views were built from a rebuild of the same layout (its final
-DEF and netlist are identical to those of run r006).
+The release run r007 built the whole set from a clean checkout of commit
+b3929d5, and sign-off's ``rebuilt`` check found the seven committed views
+equal to those just built.
 
 
 14. Estimates and open points

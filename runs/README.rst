@@ -9,7 +9,7 @@ Runs
 Each run that decided something has a record beside this file. The table
 below lists them in order. Setup figures are at SS with the aged derates in
 mode ``func``; hold is at the corner named. Area is standard-cell area
-without macros, taps or fill.
+without macros, taps or fill. Run r007 is the sign-off of release 1.0.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -20,4 +20,5 @@ r003   c93de97     signoff    +34.8        0         +17.2 (FF)       0         
 r004   1342d3a     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r004_signoff_pass.rst
 r005   e9e3c82     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r005_signoff_handoff.rst
 r006   ee5f92d     signoff    +64.2        0         +14.4 (FF)       0         0      3,746        r006_eco_reports.rst
+r007   b3929d5     release    +64.2        0         +14.4 (FF)       0         0      3,746        r007_release.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
