@@ -561,7 +561,10 @@ leakage (macros 1.29, standard cells 0.01)             1.30
 The assumed macro power is 3.0 mW for each 64 x 256 macro and 1.6 mW for each
 128 x 64 macro, 17.4 mW for the ten. Sign-off adds it to the power that the
 macros' Liberty gives, so the macro figure, and the IR drop of section 12, are
-judged at more than the assumed macro power. The workload used 906.8 nJ. The
+judged at more than the assumed macro power. The workload pushes no action,
+so the action queue's gated clock never toggles in it and that macro's
+Liberty gives its leakage alone (0.13 mW), with the assumed 3.0 mW on top.
+The workload used 906.8 nJ. The
 breakdown into macro and standard-cell parts is summed from sign-off's power
 of each instance.
 
@@ -584,9 +587,11 @@ VSS    4.37          0.624       event queue (148.846, 85.680)      1.376       
 =====  ============  ==========  =================================  ============  ============
 
 The block's drop is from run r006 (sign-off), computed statically with the
-workload power of section 11, the assumed macro power included, and with ideal
-sources at the 104 points per rail of section 10. The parent's share is 2%
-less that drop. It holds only while the parent feeds the straps under the
+workload power of section 11, the assumed macro power included, and with
+ideal sources at the 104 points per rail of section 10. The 2% is taken of
+the 0.70 V supply of that analysis. Of the SS supply of 0.63 V the same drop
+would be 0.69%, but the drop at SS was not computed. The parent's share is
+2% less the block's drop. It holds only while the parent feeds the straps under the
 assumed bump array. Other feed points, or more macro power than assumed,
 change the block's drop and need it measured again.
 

@@ -833,16 +833,24 @@ adds only the hold buffers that ends under the margin need.
 19.2 Pins per edge
 ------------------
 
-The pin counts per edge are listed below.
+The pin counts per edge of the frozen outline are listed below. Each edge
+holds its pins on two layers, on every second track of each (0.096 um on M4
+and M5, 0.128 um on M6 and M7), and the share of those slots that is used
+gives the room left. The pins are placed near the logic that serves them
+rather than spread along the edge.
 
-==========  ==================================================  =====  ========  ===========
-Edge        Interfaces                                          Pins   Length    Pitch
-==========  ==================================================  =====  ========  ===========
-west        headers (208), commands (22)                        230    119 um    0.52 um
-east        verdicts (20), actions (258), events (66)           344    119 um    0.35 um
-south       register port (75), clocks and resets (4)           79     179 um    2.3 um
-north       scan and test (34)                                  34     179 um    5.3 um
-==========  ==================================================  =====  ========  ===========
+==========  ==================================================  =====  ==========  ======  ===========  ===========
+Edge        Interfaces                                          Pins   Length      Layers  Pin pitch    Slots used
+==========  ==================================================  =====  ==========  ======  ===========  ===========
+west        headers (208), commands (22)                        230    105.03 um   M4, M6  0.096 um,    12%
+                                                                                           0.128 um
+east        verdicts (20), actions (258), events (66)           344    105.03 um   M4, M6  0.096 um,    18%
+                                                                                           0.128 um
+south       register port (75), clocks and resets (4)           79     155.41 um   M5, M7  0.096 um,    3%
+                                                                                           0.128 um
+north       scan and test (34)                                  34     155.41 um   M5, M7  0.096 um,    1%
+                                                                                           0.128 um
+==========  ==================================================  =====  ==========  ======  ===========  ===========
 
 19.3 Latency and throughput
 ---------------------------
