@@ -25,15 +25,16 @@ CHECK_STA      = $(CHECK_ENV) sta -no_splash -exit
 .PHONY: check-floorplan check-derates check-slvt check-clock-latency check-clock-layers
 .PHONY: check-floorplan-selftest check-derates-selftest check-slvt-selftest
 .PHONY: check-clock-latency-selftest check-clock-layers-selftest check-scan-shift-routed
+.PHONY: check-views check-views-selftest
 
 checks: checks-placed checks-routed
 checks-placed: check-reset-x check-floorplan check-scan-shift check-derates check-slvt
-checks-routed: check-clock-latency check-clock-layers check-scan-shift-routed
+checks-routed: check-clock-latency check-clock-layers check-scan-shift-routed check-views
 
 check-selftest: check-selftest-placed check-selftest-routed
 check-selftest-placed: check-reset-x-selftest check-floorplan-selftest check-scan-shift-selftest \
                        check-derates-selftest check-slvt-selftest
-check-selftest-routed: check-clock-latency-selftest check-clock-layers-selftest
+check-selftest-routed: check-clock-latency-selftest check-clock-layers-selftest check-views-selftest
 
 #------------------------------------------------------------------------------
 # Helpers
@@ -140,6 +141,37 @@ check-clock-layers-selftest: $(ROUTED_DEF)
 # buffers on the scan inputs. The chain order is the one stitched at placement.
 check-scan-shift-routed: $(ROUTED_DEF) $(SCAN_CHAINS)
 	$(MAKE) check-scan-shift PLACED_DEF=$(ROUTED_DEF) CHECKS=$(CHECKS)/routed
+
+#------------------------------------------------------------------------------
+# Liberty views against the flat block
+#------------------------------------------------------------------------------
+
+# Each hand-off view and the flat block are timed against the resolved SDC of
+# the view's age, with the port delays counted from the block's clock pin.
+VIEW_CASES   = SS_aged SS_fresh TT_aged TT_fresh FF_aged FF_fresh
+VIEW_FOLDER ?= $(BUILD)/handoff
+VIEW_CONTEXT = $(CHECK_STA) checks/view_context.tcl
+view_env     = CHECK_CORNER=$(word 1,$(subst _, ,$(1))) \
+               CHECK_SDC=$(BUILD)/reports/sdc/$(if $(findstring fresh,$(1)),func_fresh,func).sdc
+view_check   = $(call view_env,$(1)) CHECK_SIDE=view CHECK_VIEW=$(2) CHECK_FLAT=$(CHECKS)/views/flat_$(1).figures \
+               CHECK_OUT=$(3) $(VIEW_CONTEXT)
+
+check-views: $(foreach case,$(VIEW_CASES),check-view-$(case))
+
+.PRECIOUS: $(CHECKS)/views/flat_%.figures
+
+check-view-%: $(CHECKS)/views/flat_%.figures $(VIEW_FOLDER)/recovery_engine_%.lib
+	$(call run_check,view_context,$(call view_check,$*,$(VIEW_FOLDER)/recovery_engine_$*.lib,$(CHECKS)/views/view_$*),$(CHECKS)/views/view_$*.log)
+
+$(CHECKS)/views/flat_%.figures: $(ROUTED_DEF) $(ROUTED_SPEF) checks/view_context.tcl $(BUILD)/reports/func.figures $(BUILD)/reports/func_fresh.figures
+	@mkdir -p $(@D)
+	@$(call view_env,$*) CHECK_SIDE=flat CHECK_OUT=$(CHECKS)/views/flat_$* $(VIEW_CONTEXT) > $(@D)/flat_$*.log 2>&1 \
+	    || { tail -5 $(@D)/flat_$*.log; exit 1; }
+
+check-views-selftest: $(CHECKS)/views/flat_FF_aged.figures $(VIEW_FOLDER)/recovery_engine_FF_aged.lib
+	@mkdir -p $(CHECKS)/views_fault
+	@python3 checks/faults/view_hold_relaxed.py $(VIEW_FOLDER)/recovery_engine_FF_aged.lib $(CHECKS)/views_fault/recovery_engine_FF_aged.lib hdr_valid
+	$(call selftest,view_context,$(call view_check,FF_aged,$(VIEW_FOLDER)/recovery_engine_FF_aged.lib,$(CHECKS)/views_fault/good),$(call view_check,FF_aged,$(CHECKS)/views_fault/recovery_engine_FF_aged.lib,$(CHECKS)/views_fault/bad),$(CHECKS)/views_fault,min hdr_valid .*FAIL)
 
 #------------------------------------------------------------------------------
 # Netlists for the scan shift simulation
