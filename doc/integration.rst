@@ -666,7 +666,21 @@ use the views as below.
 
 The view writer leaves out the path exceptions that have ``-through`` or
 ``-to``, which can only make a check of the view tighter than the block's
-own. The views cover the functional mode only. Each resolved SDC was read
+own. The views cover the functional mode only.
+
+The project's view check (``make check-views``) times each view and the flat
+block (final netlist and SPEF) against the same constraints, with the port
+delays counted from the clock pin, and compares the slack of every port. On
+the layout of run r006 no view was more optimistic than the flat block beyond
+the check's 1 ps of rounding. The views were more pessimistic by at most
+5.9 ps in setup (``cmd_valid`` at SS) and 18.0 ps in hold (``hdr_data[44]`` at
+SS, 8.9 ps at FF). Two pins are the exception. ``rst_n`` and ``reg_rst_n``
+are bounded in the block by ``set_max_delay -ignore_clock_latency``, which a
+view cannot carry, and the views' checks on them count the block's clock
+latency, so they show 31 to 163 ps more slack than the block has. The parent
+must bound these two pins itself. Inside the block the path from ``rst_n`` to
+its synchronizer takes 118.8 ps and that from ``reg_rst_n`` 69.3 ps at SS
+aged, of the 1,176 ps bound. Each resolved SDC was read
 back alone with the final netlist and SPEF in run r006, and 27,932 figures
 per mode agreed with the source constraints within 1 ps (r006 flow).
 

@@ -27,7 +27,8 @@ on a clean checkout of that commit, `make signoff` and then
 `SIGNOFF PASS recovery_engine: 30 passed`, the project's own checks and the
 readback of the resolved SDC passed, and `make handoff` built every view of
 the hand-off (run r007, record `runs/r007_release.rst`). Later commits hold
-only the run record and documents.
+the run record, documents and a check of the Liberty views against the flat
+block (`make check-views`), which passes on the release's layout.
 
 The RTL is frozen at commit 9033fae. The outline is a core of
 151.092 x 100.710 um in a die of 155.412 x 105.030 um (16,322.9 um2).
@@ -79,7 +80,9 @@ What stays open rests on the kit or on what the block level cannot see:
 - The DRC deck runs on 36 of the die's 176 windows, as the sign-off command
   samples them, and LVS traces metal to cell pins without device extraction.
 - The Liberty views cover the functional mode. Their delay arcs carry no
-  derate, so the parent applies its own cell delay derate to them
+  derate, so the parent applies its own cell delay derate to them, and their
+  checks on `rst_n` and `reg_rst_n` count the clock latency that the block's
+  bound on those pins leaves out, so the parent bounds them itself
   (integration notes, section 13).
 - The clock arrival, the IR-drop share and any keep-out are not checked at the
   parent level.
@@ -92,8 +95,11 @@ commit: the GDS, the abstract LEF, Liberty at SS, TT and FF aged and fresh,
 the final and synthesized netlists, the SPEF, the resolved SDC and the timing
 reports of every mode, and the clock wire length report by layer. The LEF and
 the Liberty views are committed in `views/` as generated files, and sign-off's
-`rebuilt` check holds them equal to the views just built. The integration
-notes are in [doc/integration.rst](doc/integration.rst).
+`rebuilt` check holds them equal to the views just built. The project's view
+check times each Liberty view and the flat block against the same
+constraints: no view is optimistic beyond 1 ps of rounding, and the largest
+pessimism is 5.9 ps in setup and 18.0 ps in hold. The integration notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Build and test
 
@@ -117,7 +123,7 @@ the Murphi models of the tracker (outside CI).
 | `make handoff` | the hand-off views and their manifest in `build/flow/handoff` |
 | `make views` | copies the LEF and Liberty views just built into `views/` for a commit |
 | `make signoff` | every stage and the hand-off views, then `signoff run signoff/recovery_engine.toml` and the own checks |
-| `make checks` | the project's own checks (`checks/README.rst`) |
+| `make checks` | the project's own checks (`checks/README.rst`), the view check among them |
 | `make model` | the Murphi models (`model/murphi/README.rst`) |
 
 ## Tools
