@@ -21,4 +21,5 @@ r004   1342d3a     signoff    +64.0        0         +16.1 (FF)       0         
 r005   e9e3c82     signoff    +64.0        0         +16.1 (FF)       0         0      3,793        r005_signoff_handoff.rst
 r006   ee5f92d     signoff    +64.2        0         +14.4 (FF)       0         0      3,746        r006_eco_reports.rst
 r007   b3929d5     release    +64.2        0         +14.4 (FF)       0         0      3,746        r007_release.rst
+r008   f10b7d9     signoff    +64.2        0         +14.4 (FF)       0         0      3,746        r008_view_check.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
