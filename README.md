@@ -28,7 +28,8 @@ on a clean checkout of that commit, `make signoff` and then
 readback of the resolved SDC passed, and `make handoff` built every view of
 the hand-off (run r007, record `runs/r007_release.rst`). Later commits hold
 the run record, documents and a check of the Liberty views against the flat
-block (`make check-views`), which passes on the release's layout.
+block (`make check-views`), which passes on the release's layout in the
+whole run r008 of commit f10b7d9.
 
 The RTL is frozen at commit 9033fae. The outline is a core of
 151.092 x 100.710 um in a die of 155.412 x 105.030 um (16,322.9 um2).
