@@ -17,9 +17,12 @@ SIMULATE = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps
 # Four-state reset check on the RTL
 #------------------------------------------------------------------------------
 
+# The RTL's folder: the release's, or a patched copy for an ECO
+RTL_DIR ?= rtl
+
 # $(call reset_files,rtl folder): the RTL in design order, the macro models,
 # the kit cells that the wrappers instantiate and the bench.
-reset_files = $(patsubst rtl/%,$(1)/%,$(RTL)) $(wildcard rtl/macro_models/*.sv) \
+reset_files = $(patsubst $(RTL_DIR)/%,$(1)/%,$(RTL)) $(wildcard rtl/macro_models/*.sv) \
               -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
               -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
               -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v checks/reset_x_tb.sv
@@ -27,14 +30,14 @@ reset_files = $(patsubst rtl/%,$(1)/%,$(RTL)) $(wildcard rtl/macro_models/*.sv) 
 RESET_X = $(SIMULATE) --top reset_x_tb
 
 check-reset-x: $(RTL) checks/reset_x_tb.sv
-	$(call run_check,reset_x,$(RESET_X) $(call reset_files,rtl),$(CHECKS)/reset_x/reset_x.log)
+	$(call run_check,reset_x,$(RESET_X) $(call reset_files,$(RTL_DIR)),$(CHECKS)/reset_x/reset_x.log)
 
 check-reset-x-selftest: $(RTL) checks/reset_x_tb.sv
 	@rm -rf $(CHECKS)/reset_x_fault/rtl
 	@mkdir -p $(CHECKS)/reset_x_fault
-	@cp -r rtl $(CHECKS)/reset_x_fault/rtl
+	@cp -r $(RTL_DIR) $(CHECKS)/reset_x_fault/rtl
 	@patch -s -d $(CHECKS)/reset_x_fault -p1 < checks/faults/reset_x_command_valid.patch
-	$(call selftest,reset_x,$(RESET_X) $(call reset_files,rtl),$(RESET_X) $(call reset_files,$(CHECKS)/reset_x_fault/rtl),$(CHECKS)/reset_x_fault,reset_x: cmd_ready is x)
+	$(call selftest,reset_x,$(RESET_X) $(call reset_files,$(RTL_DIR)),$(RESET_X) $(call reset_files,$(CHECKS)/reset_x_fault/rtl),$(CHECKS)/reset_x_fault,reset_x: cmd_ready is x)
 
 #------------------------------------------------------------------------------
 # Scan shift through the stitched netlist
