@@ -69,6 +69,9 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	$$(call run,$(1) picture,STAGE=$(1) $(PICTURE) flow/picture.tcl,$(BUILD)/$(1)/picture.log)
 endef
 
+# The build of an ECO (ECO set) starts from the routed database that its own
+# script writes, and makes no earlier stage.
+ifndef ECO
 $(eval $(call stage,floorplan,$(BUILD)/synth/recovery_engine.v))
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_swap/scan_swap.odb))
@@ -76,6 +79,7 @@ $(eval $(call stage,place,$(BUILD)/pdn/pdn.odb))
 $(eval $(call stage,cts,$(BUILD)/place/place.odb,$(TIMING)))
 $(eval $(call stage,route,$(BUILD)/cts/cts.odb,$(TIMING)))
 $(eval $(call stage,eco,$(BUILD)/route/route.odb,$(TIMING)))
+endif
 
 #------------------------------------------------------------------------------
 # Final views
@@ -113,10 +117,13 @@ MERGE_GDS = set -- $(STREAM_VIEWS); strm2gds --lefdef-no-implicit-lef --lefdef-l
 # Sign-off inputs
 #------------------------------------------------------------------------------
 
+# An ECO keeps the grid, so its sign-off reads the release's power sources.
+ifndef ECO
 POWER_SOURCES = signoff/power_sources.toml
 
 $(POWER_SOURCES): $(FINAL).def flow/power_sources.tcl $(SETTINGS)
 	$(call run,power sources,$(LAYOUT) flow/power_sources.tcl,$(BUILD)/final/power_sources.log)
+endif
 
 signoff-inputs: $(BUILD)/synth/recovery_engine.v $(FINAL).def $(FINAL).gds $(POWER_SOURCES)
 
@@ -156,9 +163,11 @@ $(HANDOFF)/clock_wire_length.rpt: $(FINAL).def checks/clock_layers.tcl
 	@mkdir -p $(HANDOFF)
 	$(call run_check,clock_layers,CHECK_DEF=$(FINAL).def CHECK_REPORT=$@ $(LAYERS),$(HANDOFF)/clock_wire_length.log)
 
-# Copies the views just built into views/ for a commit.
+# Copies the views just built into their folder for a commit.
+VIEWS ?= views
+
 views: handoff-views
-	cp $(HANDOFF_VIEWS) views/
+	cp $(HANDOFF_VIEWS) $(VIEWS)/
 
 #------------------------------------------------------------------------------
 # Timing reports and resolved constraints
@@ -214,4 +223,5 @@ include tools/equiv.mk
 include checks/checks.mk
 include tools/checks.mk
 include model/murphi/model.mk
+include eco/eco1.mk
 include ci.mk

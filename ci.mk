@@ -5,14 +5,18 @@
 SIGNOFF_CONFIG = signoff/recovery_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-eco1-function ci-early
 
-# Function first, then the flow through placement, its equivalence with the
-# RTL, the early sign-off of the placed design and the floorplan targets.
-ci: ci-function place equiv ci-early checks-placed check-selftest-placed
+# Function first, release 1.0's and ECO 1's, then the flow through placement,
+# its equivalence with the RTL, the early sign-off of the placed design and
+# the floorplan targets.
+ci: ci-function ci-eco1-function place equiv ci-early checks-placed check-selftest-placed
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
+
+ci-eco1-function: eco1-sources
+	signoff run $(ECO1_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_eco1_function
 
 ci-early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early
@@ -23,9 +27,10 @@ ci-early: $(BUILD)/place/place.odb
 
 .PHONY: signoff
 
-# Every stage to GDS, then the sign-off command, the project's own checks and
-# the readback of the resolved constraints. The own checks run even when the
-# sign-off fails, so both verdicts are seen.
+# Every stage of release 1.0 to GDS, then the sign-off command, the project's
+# own checks and the readback of the resolved constraints; then ECO 1 on that
+# database with its own sign-off and the same checks. The checks run even
+# when a sign-off fails, so every verdict is seen.
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-inputs handoff
@@ -33,4 +38,5 @@ signoff: signoff-inputs handoff
 	$(MAKE) checks check-selftest || status=1; \
 	$(MAKE) -j4 sdc-readback || status=1; \
 	$(MAKE) sdc-readback-selftest || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
