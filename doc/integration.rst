@@ -419,6 +419,20 @@ Firmware must keep the rules below.
   link recovery that has stopped the remote port. If the ABTS was lost, the
   remote port goes on sending, and once the qualifier entry has expired the
   frames of a closed exchange are delivered as NOT_TRACKED.
+- BA_RJT_RECEIVED does not permit a CLOSE. A remote port that rejects the
+  ABTS has not aborted the exchange and may go on sending, as after a lost
+  ABTS. The entry stays in ABTS_SENT, no REC is sent, and the entry is freed
+  at R_A_TOV with RECOVERY_DONE outcome 0. The rule above still decides
+  when the exchange may be closed.
+- Match BA_ACC_RECEIVED, BA_RJT_RECEIVED and RECOVERY_DONE to their exchange
+  by the port and local ID that they carry, never by the qualifier entry
+  number. A reply matched just before its entry expires raises its event in
+  the cycle in which the next abort can already take the entry, so the reply
+  event and the ABORT_COMMITTED of another exchange can name one entry in
+  either order (the interface specification, section 9.7). Taken by entry
+  number, such a BA_ACC_RECEIVED would permit the CLOSE of the wrong exchange.
+  REC_REPLY_RECEIVED carries the reserved ELS ID, which names only the entry,
+  so the result of a recovery is taken from the outcome of RECOVERY_DONE.
 - The 32 exchange IDs from ELS_ID_BASE are reserved for the REC exchanges of
   the qualifier entries and must not be opened or assigned to other
   exchanges, including the exchange of an RRQ or other ELS that firmware

@@ -32,6 +32,10 @@ scan and test      ``scan_``,              north  both      scan shift
 ``clk`` runs at 850 MHz (1.176 ns) and ``reg_clk`` at 100 MHz. The two are
 asynchronous. Both run at 100 MHz in scan shift.
 
+This specification covers release 1.1, which is release 1.0 with ECO 1. The
+differences from release 1.0 are listed in the *Recovery engine
+specification*, section 21.
+
 
 2. Ports
 ========
@@ -212,7 +216,7 @@ Bits     Field
 33:18    SEQ_CNT
 17:13    qualifier entry, 0 where none
 12:5     tick at the push
-4        outcome of RECOVERY_DONE, 1 when a reply was received
+4        outcome of RECOVERY_DONE, 1 when the entry reached QUALIFIED
 3:0      0
 =======  =======================================================================
 
@@ -230,7 +234,14 @@ Type  Name                 SEQ_ID and SEQ_CNT               Qualifier entry
 6     DUPLICATE_FRAME      header                           0
 7     SEQUENCE_ABANDONED   header                           0
 8     WINDOW_FALLBACK      header                           0
+9     BA_RJT_RECEIVED      header                           matched entry
 ====  ===================  ===============================  ====================
+
+BA_RJT_RECEIVED is laid out as BA_ACC_RECEIVED. It is raised for every BA_RJT
+that finds its qualifier entry in ABTS_SENT, so one entry can raise it more
+than once, and it does not change the entry. BA_ACC_RECEIVED and
+BA_RJT_RECEIVED carry the port and local ID of the aborted exchange, while
+REC_REPLY_RECEIVED carries the reserved ELS ID, which names only the entry.
 
 Events leave in the order in which they were raised, except that the order of
 two events raised in one cycle is free (section 9.3). EXCHANGE_IDLE is raised
@@ -413,12 +424,13 @@ abort stays due and K has not yet come.
 The drop lasts until a later OPEN or CLOSE of the exchange takes effect
 (section 4). Until its qualifier entry is freed, the entry still matches every
 frame with the port and local ID of the aborted exchange, also when the ID has
-been opened again, and all but a BA_ACC that advances the entry get DROP
-ABORTED. After the free, a reopened exchange is tracked afresh and a closed one
+been opened again. A BA_ACC or BA_RJT that finds the entry in ABTS_SENT is
+delivered with reason CONTROL, and every other such frame gets DROP ABORTED.
+After the free, a reopened exchange is tracked afresh and a closed one
 gets DELIVER NOT_TRACKED.
 
-9.7 LS_ACC and expiry of its entry in one cycle
------------------------------------------------
+9.7 Replies at the expiry of their entry
+----------------------------------------
 
 A reply on a reserved ID is matched in its S3 and advances the entry at the end
 of its S4. When a QEXPIRE frees the same entry at the end of the reply's S3 or
@@ -426,11 +438,25 @@ S4 cycle, the free wins. The reply is then delivered with reason CONTROL,
 REC_REPLY_RECEIVED is raised, and RECOVERY_DONE reports outcome 0, because the
 entry was not yet QUALIFIED when it was freed. A reply matched after the free
 finds no entry and, since reserved IDs are not opened as exchanges, is
-delivered with reason NOT_TRACKED without an event. A BA_ACC that meets the
-expiry of its entry is treated in the same way, except that a BA_ACC matched
-after the free gets DROP ABORTED while its exchange is still open. A reply taken
-at least 4 cycles before tick T + R_A_TOV + 1 begins, where T is the tick in
-the action word of its request, always finds its entry and advances it.
+delivered with reason NOT_TRACKED without an event. A BA_ACC or BA_RJT that
+meets the expiry of its entry is treated in the same way, with BA_ACC_RECEIVED
+or BA_RJT_RECEIVED, except that one matched after the free gets DROP ABORTED
+without an event while its exchange is still open. A reply taken at least 4
+cycles before tick T + R_A_TOV + 1 begins, where T is the tick in the action
+word of its request, always finds its entry, and an LS_ACC or BA_ACC then
+advances it.
+
+When the free falls at the end of the reply's S3 cycle, the entry is already
+free in the reply's S4 cycle, and a SCAN whose S4 is that cycle can commit
+another exchange into it. The reply's event and the ABORT_COMMITTED of the new
+exchange then name the same qualifier entry and are raised in one cycle, so
+their order on the event port is free (section 9.3). The RECOVERY_DONE of the
+entry is raised one cycle earlier and comes before both. The case is the same
+for BA_ACC_RECEIVED, BA_RJT_RECEIVED and REC_REPLY_RECEIVED. Reply events must
+therefore be matched to their exchange by the port and local ID that they
+carry, and not by the entry number. REC_REPLY_RECEIVED carries the reserved
+ELS ID in place of the local ID, so the result of a recovery is taken from the
+outcome of RECOVERY_DONE, which carries the port and local ID.
 
 9.8 Register writes and core use
 --------------------------------

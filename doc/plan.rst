@@ -51,6 +51,9 @@ Wrappers              ``sram_*``,             macros, clock gates, synchronizers
 
 All parameters are held in the package ``recovery_pkg``.
 
+This specification describes release 1.1, which is release 1.0 with ECO 1.
+Section 21 lists where release 1.0 differs.
+
 
 2. Pipeline
 ===========
@@ -169,6 +172,8 @@ Control          any other value (other basic link services 0x8x, link
                  control 0xCx and the rest)
 ===============  ===============================================================
 
+BA_RJT (0x85) belongs to the control class, and only rule 3 names it.
+
 The verdict is decided in S4 by the first rule below that applies.
 
 =====  =========================================  =========  ============  ===================================
@@ -180,6 +185,9 @@ Rule   Header                                     Verdict    Reason        Effec
        the header's port
 3      matches a valid qualifier entry (port      DELIVER    CONTROL       entry from ABTS_SENT to REC_DUE,
        and local ID), BA_ACC with the entry in                             BA_ACC_RECEIVED
+       ABTS_SENT
+3      matches a valid qualifier entry, R_CTL     DELIVER    CONTROL       entry unchanged, BA_RJT_RECEIVED
+       0x85 (BA_RJT) with the entry in
        ABTS_SENT
 3      matches a valid qualifier entry, any       DROP       ABORTED       none
        other header
@@ -195,11 +203,23 @@ tick and clears ``idle_reported``. A header raises at most one event. An
 exchange in ABORT_DUE is still tracked under rule 7, because it is not
 committed yet.
 
+A BA_RJT leaves its entry as it is. The entry stays in ABTS_SENT with its
+reserved ELS ID and its expiry, no REC is sent, and the entry is freed at
+expiry with RECOVERY_DONE outcome 0. Every BA_RJT that finds its entry in
+ABTS_SENT is delivered and raises BA_RJT_RECEIVED, a repeated one too, unless
+the event staging has no free unreserved entry (section 11.3). A
+BA_RJT on an entry in REC_DUE, REC_SENT or QUALIFIED takes the last row of
+rule 3, and one that matches no valid entry takes rules 4 to 6 like any other
+control frame.
+
 The qualifier match is made in S3. An entry allocated at the end of an op's S4
 is seen by headers whose S3 comes later. An entry advances at the end of the
 header's S4 only if it is still valid and in the state that the rule names, and
 a free of the same entry in that cycle wins (section 10). The verdict and the
-event follow the match seen in S3.
+event follow the match seen in S3. A BA_ACC or BA_RJT matched in S3 in the
+cycle at whose end QEXPIRE frees its entry is therefore delivered with its
+event, while a commit can take the entry in the next cycle (the interface
+specification, section 9.7).
 
 
 6. SEQ_CNT window and count-only fallback
@@ -441,7 +461,9 @@ The transmission tick is the tick at which the ABTS (commit) or the REC (QSEND)
 is pushed into the action queue, which the action word also carries. An
 entry has expired when (now - tick) mod 256 > R_A_TOV, and QEXPIRE then frees
 the lowest expired entry and raises RECOVERY_DONE, with outcome 1 if the entry
-was QUALIFIED and 0 otherwise. A CLOSE of the exchange does not free its entry.
+had reached QUALIFIED and 0 otherwise. A BA_RJT does not move an entry, so an
+entry whose ABTS was rejected is freed in ABTS_SENT with outcome 0. A CLOSE of
+the exchange does not free its entry.
 If a header's advance and a QEXPIRE free meet on one entry in one cycle, the
 free wins.
 
@@ -490,10 +512,11 @@ matched.
 
 Let C be the S4 cycle of the commit op. The commit cycle is K = C - 3. Headers
 of the exchange sampled in cycle K or earlier are judged normally, and those
-sampled after K are dropped with reason ABORTED, first by rule 3 and, once the
-entry is freed, by rule 5. No header of the exchange is sampled in cycles K - 2
-to K, because the commit op waits for such headers under the bank rule, so the
-last header judged normally is sampled in cycle K - 3 or earlier. The verdicts
+sampled after K, except a BA_ACC or BA_RJT that rule 3 delivers, are dropped
+with reason ABORTED, first by rule 3 and, once the entry is freed, by rule 5.
+No header of the exchange is sampled in cycles K - 2 to K, because the commit
+op waits for such headers under the bank rule, so the last header judged
+normally is sampled in cycle K - 3 or earlier. The verdicts
 of the exchange thus change once, at K. While the scanner is enabled and slots
 and entries are free, K falls within one sweep of the abort becoming due.
 
@@ -527,6 +550,7 @@ REC_REPLY_RECEIVED   event     header lane    rule 2, reply on an entry in REC_S
 DUPLICATE_FRAME      event     header lane    duplicate or frame before base
 SEQUENCE_ABANDONED   event     header lane    new sequence while the old one had a gap
 WINDOW_FALLBACK      event     header lane    a frame beyond the window
+BA_RJT_RECEIVED      event     header lane    rule 3, BA_RJT on an entry in ABTS_SENT
 ===================  ========  =============  ==================================================
 
 An ABTS carries the SEQ_ID and highest SEQ_CNT of the exchange's last
@@ -941,28 +965,47 @@ The message model also assumes that firmware does not close an exchange whose
 abort is due, which makes its liveness check meaningful. A CLOSE of such an
 exchange is safe and cancels the abort.
 
+For release 1.1 a patched copy of the message model (``messages_eco1.m``) adds
+the remote's BA_RJT, and the release 1.0 model stays as it is. The remote can
+answer an ABTS with BA_RJT, any number of times while the entry is in
+ABTS_SENT, and it then goes on sending data frames. The engine delivers each
+BA_RJT with its event, leaves the entry unchanged and frees it at R_A_TOV. The
+copy also checks that a BA_RJT finds its own entry in ABTS_SENT and that no
+entry freed after a BA_RJT reports outcome 1. It needed one more firmware
+rule, that BA_RJT_RECEIVED does not permit a CLOSE. Without it, a data frame
+that the remote sends after its BA_RJT outlives the entry and, once the entry
+is freed, is delivered as not tracked (run messages_eco1_close_on_reject).
+
 20.2 Runs
 ---------
 
 ``make model`` builds each run with rumur, compiles the verifier with
 ``-O2 -mcx16`` and runs it on two threads. It is not part of CI. The runs are
-listed below with the figures measured with rumur 2025.02.02. The runs marked
-with a change remove one rule, and each must fail on its named check, while the
-others must report no error and no deadlock. The whole target takes about
-4.5 minutes.
+listed below with the figures measured with rumur 2025.02.02. The runs whose
+result is a counterexample remove one rule, and each must fail on its named
+check, while the others must report no error and no deadlock. The release 1.1
+runs start from the patched copy. The whole target took about 4.5 minutes in
+release 1.0 and 7 minutes with the release 1.1 runs.
 
-=====================  ===========================================  ==========  ======  ===================================
-Run                    Change                                       States      Time    Result
-=====================  ===========================================  ==========  ======  ===================================
-messages               none                                         1,915,813   75 s    no error, no deadlock
-messages_one_entry     one qualifier entry                            294,690    9 s    no error, no deadlock
-pipeline               none                                         1,259,736   108 s   no error, no deadlock
-messages_frame_bound   R_A_TOV counted per frame                        1,186    0 s    counterexample
-pipeline_adjacent      second lane kept off the header's bank in        29,718    0 s    counterexample
-                       its S2 cycle only
-pipeline_write_s6      register between the S4 result and the         515,547   11 s    counterexample
-                       write pins
-=====================  ===========================================  ==========  ======  ===================================
+=============================  =========================================  ==========  ======  =====================
+Run                            Change                                     States      Time    Result
+=============================  =========================================  ==========  ======  =====================
+messages                       none                                       1,915,813   75 s    no error, no deadlock
+messages_one_entry             one qualifier entry                          294,690    9 s    no error, no deadlock
+pipeline                       none                                       1,259,736   108 s   no error, no deadlock
+messages_frame_bound           R_A_TOV counted per frame                      1,186    0 s    counterexample
+pipeline_adjacent              second lane kept off the header's bank in     29,718    0 s    counterexample
+                               its S2 cycle only
+pipeline_write_s6              register between the S4 result and the       515,547   11 s    counterexample
+                               write pins
+messages_eco1                  release 1.1, none                          3,426,960   149 s   no error, no deadlock
+messages_eco1_one_entry        release 1.1, one qualifier entry             400,938   13 s    no error, no deadlock
+messages_eco1_close_on_reject  release 1.1, CLOSE permitted after             1,409    0 s    counterexample
+                               BA_RJT_RECEIVED
+=============================  =========================================  ==========  ======  =====================
+
+A failing run counts the states up to its counterexample, which with two
+threads can differ from run to run.
 
 20.3 Left out
 -------------
@@ -974,6 +1017,13 @@ no ABTS retries, no link recovery beyond stopping the remote and discarding its
 frames, no duplicated BLS or ELS frames, and no action or event queues, whose
 wait R_A_TOV covers. An entry is never freed before R_A_TOV, but how late it
 is freed depends on the event queue and is not checked.
+
+The release 1.1 copy leaves out the same. It also has no BA_RJT on an entry
+past ABTS_SENT, which needs a remote that answers one ABTS twice, no loss of
+BA_RJT_RECEIVED in the event staging, which changes no firmware action because
+the event permits none, and no ABTS retry after a BA_RJT. A BA_RJT matched in
+the cycle in which its entry is freed is a pipeline case, which section 5 and
+the interface specification, section 9.7, give.
 
 The pipeline model leaves out more than one qualifier entry, headers of the
 bank 1 exchange, more SEQ_CNT values, QSEND, the action and event pushes and
@@ -1012,3 +1062,44 @@ Case  Run                   Stimulus                                     Outcome
 
 Cases 11 and 12 repeat with the ABORT accepted in every cycle from -3 to 3, and
 case 13 repeats with n + 1 at distances of one to five cycles from n.
+
+The counterexample of messages_eco1_close_on_reject changes the firmware, not
+the design. At the ports it is a data frame of an aborted exchange whose ABTS
+was rejected, taken after the entry has expired. The frame gets DROP ABORTED
+while the exchange stays open, and DELIVER NOT_TRACKED once the exchange has
+been closed.
+
+
+21. Release 1.1
+===============
+
+Release 1.1 is release 1.0 with ECO 1, which reports a BA_RJT that the remote
+port sends in answer to the engine's ABTS. In release 1.0 such a BA_RJT took
+the last row of rule 3 (DROP ABORTED, no event, no effect), so firmware never
+saw it, and its entry waited for R_A_TOV as it still does. The differences are
+listed below.
+
+==================================  ==============================  ==================================  ===============================
+Item                                Release 1.0                     Release 1.1                         Specified in
+==================================  ==============================  ==================================  ===============================
+BA_RJT (0x85) that matches a valid  DROP ABORTED, no event          DELIVER CONTROL, BA_RJT_RECEIVED,   section 5
+entry in ABTS_SENT                                                  entry unchanged, every time
+event type 9                        not used                        BA_RJT_RECEIVED, laid out as        section 11.1, and the interface
+                                                                    BA_ACC_RECEIVED                     specification, section 6
+outcome bit of RECOVERY_DONE        defined as a reply received     defined as the entry having         section 10.1, and the interface
+                                                                    reached QUALIFIED                   specification, section 6
+reply event and commit on one       not stated                      either order, events matched by     the interface specification,
+entry in one cycle                                                  port and local ID                   section 9.7
+firmware rules                      CLOSE after BA_ACC_RECEIVED     BA_RJT_RECEIVED permits no CLOSE,   *Recovery engine integration
+                                    or link recovery                events matched by port and local    notes*, section 8
+                                                                    ID
+message model                       no BA_RJT                       patched copy with BA_RJT            section 20
+==================================  ==============================  ==================================  ===============================
+
+The outcome bit has the same value in both releases, because the logic already
+set it only for a QUALIFIED entry, and only its definition is new. The case of
+a reply event that names an entry already taken by the next commit exists in
+release 1.0 as well, for BA_ACC_RECEIVED and REC_REPLY_RECEIVED. A BA_RJT on
+an entry in a later state, or one that matches no valid entry, is judged as in
+release 1.0, and BA_RJT stays in the control class. The ports, the register
+map, the verdict latency and the other events are unchanged.

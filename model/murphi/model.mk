@@ -12,14 +12,15 @@ MODEL_CC    ?= cc
 # ----------------------------------------------------------------------------
 
 # Runs that must find no error and no deadlock
-MODEL_PASS := messages messages_one_entry pipeline
+MODEL_PASS := messages messages_one_entry pipeline messages_eco1 messages_eco1_one_entry
 
 # Runs with one rule removed, which must fail on the named check
-MODEL_FAIL := messages_frame_bound pipeline_adjacent pipeline_write_s6
+MODEL_FAIL := messages_frame_bound pipeline_adjacent pipeline_write_s6 messages_eco1_close_on_reject
 
-messages_frame_bound_EXPECT := qualifier entry outlives its BLS and ELS frames
-pipeline_adjacent_EXPECT    := state differs from the serial order
-pipeline_write_s6_EXPECT    := state differs from the serial order
+messages_frame_bound_EXPECT          := qualifier entry outlives its BLS and ELS frames
+pipeline_adjacent_EXPECT             := state differs from the serial order
+pipeline_write_s6_EXPECT             := state differs from the serial order
+messages_eco1_close_on_reject_EXPECT := frame delivered after its abort was committed
 
 MODEL_RUNS := $(MODEL_PASS) $(MODEL_FAIL)
 
@@ -60,6 +61,26 @@ $(MODEL_BUILD)/pipeline_adjacent.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
 
 $(MODEL_BUILD)/pipeline_write_s6.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
 	$(call model_set,WRITE_STAGE,6)
+
+# ----------------------------------------------------------------------------
+# ECO 1 message model, release 1.0's with the remote's BA_RJT added
+# ----------------------------------------------------------------------------
+
+MODEL_ECO1_PATCH := eco/model.patch
+
+# The patch goes to stdout, because patch will not write through the build
+# folder when that is a symbolic link.
+
+$(MODEL_BUILD)/messages_eco1.m: $(MODEL_DIR)/messages.m $(MODEL_ECO1_PATCH) | $(MODEL_BUILD)
+	rm -f $@ $@.partial
+	patch -s -F 0 -o - $< $(MODEL_ECO1_PATCH) > $@.partial
+	mv $@.partial $@
+
+$(MODEL_BUILD)/messages_eco1_one_entry.m: $(MODEL_BUILD)/messages_eco1.m
+	$(call model_set,ENTRIES,1)
+
+$(MODEL_BUILD)/messages_eco1_close_on_reject.m: $(MODEL_BUILD)/messages_eco1.m
+	$(call model_set,CLOSE_AFTER_REJECT,true)
 
 # ----------------------------------------------------------------------------
 # Verifiers
