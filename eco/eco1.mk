@@ -8,7 +8,7 @@ ECO1       = build/eco1
 ECO1_SRC   = $(ECO1)/src
 ECO1_RTL   = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
 ECO1_BENCH = tb/recovery_engine_tb.sv model/recovery_model.sv
-ECO1_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+ECO1_PATCHES = eco/rtl.patch eco/bench.patch
 
 # Rules for the ECO's own files, made from the release's build only
 ifndef ECO
