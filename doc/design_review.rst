@@ -158,3 +158,49 @@ covers each case.
 A fault is serious when it loses or corrupts frames, state or requests, or
 puts a sign-off limit out of reach. It is minor when it misses a limit or a
 check by a small margin.
+
+2. ECO 1
+========
+
+ECO 1 (release 1.1) changes the architecture in one place: a BA_RJT that
+matches a qualifier entry in ABTS_SENT is delivered with an event, where
+release 1.0 dropped it. The change and its ECO plan were reviewed in the same
+way before the patches and the ECO script were written. Those findings are E1
+to E4, and M5 is the counterexample that the release 1.1 message model found
+with one firmware rule removed. They are listed below with what covers each.
+The runs and checks named are those of ``signoff/recovery_engine_eco1.toml``
+and of the patched bench (test ba_rjt, which test=recovery also runs).
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| E1   | The released database is filled, so every    | serious  | The ECO starts from the release's routed | frozen check of the ECO's      |
+|      | free site holds a filler. New cells find no  |          | database before fill, names it as the    | sign-off (placement, no cell   |
+|      | legal site while every old cell is locked,   |          | start of its frozen check, and fills     | moved or removed), run r009    |
+|      | and removing fillers fails the frozen check  |          | again after routing.                     |                                |
+|      | of placement.                                |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| E2   | QEXPIRE frees entry e at the end of cycle    | serious  | The event is raised on the S3 match, as  | bench test ba_rjt, case 11,    |
+|      | q+2, a BA_RJT of exchange X matched e in its |          | for BA_ACC. The interface specification  | which checks that the cycles   |
+|      | S3 in q+2, and a SCAN commits exchange Y     |          | and the firmware rules say that reply    | line up and both events'       |
+|      | into e in q+3. BA_RJT_RECEIVED(e, X) and     |          | events are matched by port and local ID, | fields                         |
+|      | ABORT_COMMITTED(e, Y) leave in q+3 in either |          | not by entry number.                     |                                |
+|      | order. BA_ACC_RECEIVED has the same case.    |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| E3   | SDFH has only QN and chains 0 to 14 have odd | minor    | The four new flops go into chain 0 only, | scan shift check through every |
+|      | lengths, so their output is the complement.  |          | after the S1 BA_ACC flag, so chain 0     | chain of the ECO's netlist     |
+|      | One new flop in each of two chains flips     |          | grows from 255 to 259 flops and still    | (placed and final), run r009   |
+|      | both.                                        |          | inverts. New buffers pad hold on the new |                                |
+|      |                                              |          | flops' data and scan pins.               |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| E4   | With 0x85 taken out of the control class, a  | minor    | 0x85 stays in the control class, and     | bench test ba_rjt, case 9      |
+|      | late BA_RJT of a reopened exchange with no   |          | only the new rule-3 row names it.        |                                |
+|      | entry fits no rule.                          |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M5   | With a CLOSE permitted after                 | serious  | None in the block. The firmware rules    | make model, run                |
+|      | BA_RJT_RECEIVED, a data frame that the       |          | forbid a CLOSE on BA_RJT_RECEIVED, since | messages_eco1_close_on_reject; |
+|      | remote sends after its BA_RJT outlives the   |          | the remote port has not aborted.         | bench test ba_rjt, case 12     |
+|      | entry and, once the entry is freed, is       |          |                                          |                                |
+|      | delivered as not tracked (message model).    |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+
