@@ -15,3 +15,19 @@ recovery_engine,setup_slack_ns,0.064206
 recovery_engine,synth_cells,15188
 recovery_engine,timed_endpoints,36840
 recovery_engine,wire_length_um,223561
+recovery_engine_eco1,bench_cycles,21905
+recovery_engine_eco1,bench_headers_per_cycle,1
+recovery_engine_eco1,bench_verdict_latency_cycles,8
+recovery_engine_eco1,cell_area_um2,3749.67
+recovery_engine_eco1,core_area_um2,15216.5
+recovery_engine_eco1,die_area_um2,16322.9
+recovery_engine_eco1,excepted_endpoints,5068
+recovery_engine_eco1,exceptions,16
+recovery_engine_eco1,hold_slack_ns,0.013984
+recovery_engine_eco1,max_delays_ns,1.176
+recovery_engine_eco1,period_ns,1.176
+recovery_engine_eco1,power_mw,35.209
+recovery_engine_eco1,setup_slack_ns,0.056209
+recovery_engine_eco1,synth_cells,15258
+recovery_engine_eco1,timed_endpoints,36872
+recovery_engine_eco1,wire_length_um,224025
