@@ -17,7 +17,8 @@ action port for the transmit frame builder, and firmware works through a
 32-bit register port on ``reg_clk`` and an event port. The block is built for
 a ten-year grade at 100 C junction and full duty (section 7).
 
-These notes describe release 1.0, commit b3929d5. Its release run r007
+These notes describe release 1.0, commit b3929d5, and section 15 gives what
+release 1.1 (ECO 1) changes for integration. Release 1.0's release run r007
 built that commit from a clean checkout and gave SIGNOFF PASS with 30 checks
 passed, both in the whole run and at the release bars, and the project's own
 checks passed on the same layout. The RTL is frozen at commit 9033fae. The
@@ -743,3 +744,83 @@ layout checks                        The DRC deck ran on 36 of the die's 176 win
 parent level                         The clock arrival at the pins, a keep-out around the block and the
                                      parent's share of IR drop were not checked at the parent level.
 ===================================  ===================================================================
+
+
+15. Release 1.1
+===============
+
+Release 1.1 is release 1.0 with ECO 1, which delivers a BA_RJT on a
+qualifier entry in ABTS_SENT with event type 9, BA_RJT_RECEIVED (the
+specification, sections 5 and 21). Its firmware rules are in section 8: a
+BA_RJT_RECEIVED permits no CLOSE, and reply events are matched by port and
+local ID. The ports, pins, outline, power grid, clock tree, reset behaviour,
+registers and port budgets are those of release 1.0. The ECO was made on the
+release's routed database, so every cell of release 1.0 keeps its place and
+size, and 35 cells were added (run r010).
+
+15.1 Scan chains
+----------------
+
+The four new flops (the BA_RJT flag of S1 to S4) are on chain 0, after the S1
+BA_ACC flag ``u_intake.header_ba_acc``. The chains of release 1.1 are listed
+below from the ECO's chain list (``build/eco1/flow/eco/scan_chains.txt``,
+run r010 check).
+
+=========  ==============  =========  ===========  ===============
+Chains     Port bits       Clock      Flops        ``scan_out``
+=========  ==============  =========  ===========  ===============
+0          0               core_clk   259          inverted
+1 to 13    1 to 13         core_clk   255 each     inverted
+14         14              core_clk   253          inverted
+15         15              reg_clk    76           true
+=========  ==============  =========  ===========  ===============
+
+Chain 0 keeps an odd length, so every chain returns the same polarity as in
+release 1.0. The 3,903 flops are every flop of the block, and the scan shift
+check passed through all 16 chains of the ECO's placed and final netlists. The
+longest chain loads in 2.59 us at 100 MHz.
+
+15.2 Timing
+-----------
+
+The slack of each mode is listed below in ps (run r010 sign-off). Only the
+worst setup path of ``func`` at SS moved: it now ends on
+``verdict_reason[2]`` of S4 through one of the ECO's gates, 8.0 ps below
+release 1.0's worst path.
+
+=============  ==========  =====  =====  =====  =====  =====  =====
+Mode           Derates     Setup  Setup  Setup  Hold   Hold   Hold
+                           SS     TT     FF     SS     TT     FF
+=============  ==========  =====  =====  =====  =====  =====  =====
+func           aged        56.2   245.5  341.5  35.6   23.5   14.0
+func_fresh     fresh       112.1  274.9  363.4  41.4   25.9   15.1
+shift          aged        212.8  522.7  691.7  35.6   23.5   14.0
+shift_fresh    fresh       271.5  562.0  720.1  41.4   25.9   15.1
+=============  ==========  =====  =====  =====  =====  =====  =====
+
+The clock arrival (189.8 ps mean at SS aged, against 189.7 ps in release
+1.0), the skew (13.0 ps, against 12.9 ps), the port skew (4.7 ps), the power
+(35.21 mW, against 35.20 mW) and the IR drop (0.62%) hardly move (run r010
+sign-off).
+
+15.3 Views
+----------
+
+``make eco1-handoff`` builds release 1.1's hand-off in
+``build/eco1/flow/handoff`` with its manifest, as section 13 describes for
+release 1.0. Its LEF and Liberty views are committed in
+``views/release-1.1``, beside release 1.0's in ``views/``, and the ECO's
+sign-off holds them equal to the views just built. The abstract LEF is the
+same as release 1.0's byte for byte, since pins, outline and obstructions are
+unchanged. In the Liberty views the area grows from 7,739.7 to 7,743.8 um2.
+Of the 553 pins of the SS aged view, 11 have a table entry that moved by more
+than 1 ps: the R_CTL inputs ``hdr_data[191:184]``, which gained the new
+decode, by up to 17.1 ps, ``clk`` by up to 11.1 ps, and ``hdr_data[88]`` and
+``hdr_crc_ok`` by up to 2.7 ps, whose nets were routed again. The view check of
+section 13 passes on every release 1.1 view.
+
+The release 1.1 views carry an attribute that the view writer adds,
+``same_signal : "=verdict_code[0]"`` on ``verdict_reason[2]``. The two outputs
+come from separate registers, and the equivalence proofs compare both with
+the RTL, so the attribute is wrong and the parent's tools must ignore it.
+
