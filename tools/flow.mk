@@ -18,7 +18,7 @@ LAYOUT       = FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash 
 FAILURES = 'STA-[0-9]+.*(not found|there is no|unknown)|SDC-002|^Error|ERROR'
 
 # Tools that the flow, its checks and CI need on the machine
-REQUIRED_TOOLS = signoff gatesyn laypnr poppy eqcheck openroad verilator yosys klayout strm2gds python3
+REQUIRED_TOOLS = signoff gatesyn laypnr poppy eqcheck openroad verilator yosys klayout strm2gds python3 patch
 
 .PHONY: check-tools
 check-tools:
