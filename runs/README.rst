@@ -9,7 +9,10 @@ Runs
 Each run that decided something has a record beside this file. The table
 below lists them in order. Setup figures are at SS with the aged derates in
 mode ``func``; hold is at the corner named. Area is standard-cell area
-without macros, taps or fill. Run r007 is the sign-off of release 1.0.
+without macros, taps or fill. Run r007 is the sign-off of release 1.0. Runs
+r009 and r010 are of release 1.1 (ECO 1), whose sign-off in r010 also signed
+off release 1.0 again; their figures are release 1.1's, and r010's record
+gives release 1.0's beside them.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -22,4 +25,6 @@ r005   e9e3c82     signoff    +64.0        0         +16.1 (FF)       0         
 r006   ee5f92d     signoff    +64.2        0         +14.4 (FF)       0         0      3,746        r006_eco_reports.rst
 r007   b3929d5     release    +64.2        0         +14.4 (FF)       0         0      3,746        r007_release.rst
 r008   f10b7d9     signoff    +64.2        0         +14.4 (FF)       0         0      3,746        r008_view_check.rst
+r009   e7a969f     eco1       +56.2        0         +14.0 (FF)       0         0      3,750        r009_eco1.rst
+r010   0be0b6d     release    +56.2        0         +14.0 (FF)       0         0      3,750        r010_release_1_1.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
