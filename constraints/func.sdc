@@ -11,7 +11,10 @@ set aged [expr {$mode ne "func_fresh"}]
 # Clocks
 #------------------------------------------------------------------------------
 
+# The core period is 1176 ps (850 MHz) unless a speed grade sets its own.
 set core_period 1176
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_period $::env(CORE_PERIOD_PS) }
+if {[info exists ::CORE_PERIOD_PS]} { set core_period $::CORE_PERIOD_PS }
 set reg_period  10000
 
 create_clock -name core_clk -period $core_period [get_ports clk]
@@ -73,30 +76,36 @@ set_max_fanout     20 [current_design]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
+# Each budget keeps its share of the core period at every speed grade, which
+# gives 470, 530 and 590 ps at 1176 ps.
+set short_budget  [expr {round(0.400 * $core_period)}]
+set middle_budget [expr {round(0.451 * $core_period)}]
+set long_budget   [expr {round(0.502 * $core_period)}]
+
 set headers [get_ports hdr_*]
-set_input_delay  {*}$core_edge -max 470 $headers
+set_input_delay  {*}$core_edge -max $short_budget $headers
 set_input_delay  {*}$core_edge -min 0   $headers
 
 set commands_in [get_ports {cmd_valid cmd_opcode* cmd_port* cmd_exchange_id*}]
-set_input_delay  {*}$core_edge -max 530 $commands_in
+set_input_delay  {*}$core_edge -max $middle_budget $commands_in
 set_input_delay  {*}$core_edge -min 0   $commands_in
-set_output_delay {*}$core_edge -max 530 [get_ports cmd_ready]
+set_output_delay {*}$core_edge -max $middle_budget [get_ports cmd_ready]
 set_output_delay {*}$core_edge -min 0   [get_ports cmd_ready]
 
 set verdicts [get_ports verdict_*]
-set_output_delay {*}$core_edge -max 590 $verdicts
+set_output_delay {*}$core_edge -max $long_budget $verdicts
 set_output_delay {*}$core_edge -min 0   $verdicts
 
 set actions_out [get_ports {action_valid action_data*}]
-set_input_delay  {*}$core_edge -max 470 [get_ports action_ready]
+set_input_delay  {*}$core_edge -max $short_budget [get_ports action_ready]
 set_input_delay  {*}$core_edge -min 0   [get_ports action_ready]
-set_output_delay {*}$core_edge -max 470 $actions_out
+set_output_delay {*}$core_edge -max $short_budget $actions_out
 set_output_delay {*}$core_edge -min 0   $actions_out
 
 set events_out [get_ports {event_valid event_data*}]
-set_input_delay  {*}$core_edge -max 530 [get_ports event_ready]
+set_input_delay  {*}$core_edge -max $middle_budget [get_ports event_ready]
 set_input_delay  {*}$core_edge -min 0   [get_ports event_ready]
-set_output_delay {*}$core_edge -max 530 $events_out
+set_output_delay {*}$core_edge -max $middle_budget $events_out
 set_output_delay {*}$core_edge -min 0   $events_out
 
 #------------------------------------------------------------------------------
@@ -133,9 +142,9 @@ set core_scan_out [get_ports $core_scan_out]
 set reg_scan_in   [get_ports $reg_scan_in]
 set reg_scan_out  [get_ports $reg_scan_out]
 
-set_input_delay  {*}$core_edge -max 470  $core_scan_in
+set_input_delay  {*}$core_edge -max $short_budget $core_scan_in
 set_input_delay  {*}$core_edge -min 0    $core_scan_in
-set_output_delay {*}$core_edge -max 470  $core_scan_out
+set_output_delay {*}$core_edge -max $short_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0    $core_scan_out
 set_input_delay  {*}$reg_edge  -max 4000 $reg_scan_in
 set_input_delay  {*}$reg_edge  -min 0    $reg_scan_in

@@ -102,7 +102,11 @@ set_output_delay {*}$reg_edge  -min 0           $reg_out
 # Crossings and asynchronous inputs
 #------------------------------------------------------------------------------
 
+# One core period of the functional clock, 1176 ps unless a speed grade sets
+# its own.
 set core_max_delay 1176
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_max_delay $::env(CORE_PERIOD_PS) }
+if {[info exists ::CORE_PERIOD_PS]} { set core_max_delay $::CORE_PERIOD_PS }
 
 # core_clk and reg_clk stay asynchronous in shift, and every crossing passes a
 # synchronizer or a held handshake word, so it keeps the functional bound.
