@@ -31,7 +31,18 @@ read_lef $platform/lef/fakeram7_64x256.lef
 
 # DFFHQx4 has no scan twin, and the scan flops and small drives stay out of
 # synthesis. The kit's clock gate is left free for inferred gating.
-set_dont_use [list DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*]
+set dont_use [list DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*]
+
+# The 1.0 GHz grade builds its adders from gates, since carries rippled
+# through the one-bit full adder at about 30 ps a bit on the queue counters,
+# and it weighs no leakage against speed, since LVT is free at that grade.
+set grade 850mhz
+if {[info exists ::env(SPEED_GRADE)]} { set grade $::env(SPEED_GRADE) }
+if {$grade eq "1ghz"} {
+    lappend dont_use FAx1_ASAP7_75t_*
+    set_layout_estimate -figures {leak_price 0}
+}
+set_dont_use $dont_use
 
 set_tie_cells -per_port
 
