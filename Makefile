@@ -5,11 +5,15 @@
 .DEFAULT_GOAL := all
 
 BUILD ?= build/flow
+# Core clock period in ps and the speed grade's name; a grade sets its own.
+CORE_PERIOD_PS ?= 1176
+SPEED_GRADE    ?= 850mhz
+GRADE_STAMP     = CORE_PERIOD_PS=$(CORE_PERIOD_PS) SPEED_GRADE=$(SPEED_GRADE)
 RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/flow.mk
 
-export BUILD PLATFORM_DIR THREADS
+export BUILD PLATFORM_DIR THREADS CORE_PERIOD_PS SPEED_GRADE
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
@@ -48,7 +52,7 @@ TIMING   = flow/timing.tcl constraints/shift.sdc
 synth: $(BUILD)/synth/recovery_engine.v
 
 $(BUILD)/synth/inputs.sha: $(RTL) FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc,$(SYNTHESIZE))
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc,$(GRADE_STAMP) $(SYNTHESIZE))
 
 $(BUILD)/synth/recovery_engine.v: $(BUILD)/synth/inputs.sha
 	$(call run,synth,$(SYNTHESIZE),$(BUILD)/synth/synth.log)
@@ -62,7 +66,7 @@ define stage
 $(1): $(BUILD)/$(1)/$(1).odb
 
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
-	$$(call stamp,$(2) flow/$(1).tcl flow/picture.tcl flow/checks.tcl $(SETTINGS) constraints/func.sdc $(3),$(LAYOUT))
+	$$(call stamp,$(2) flow/$(1).tcl flow/picture.tcl flow/checks.tcl $(SETTINGS) constraints/func.sdc $(3),$(GRADE_STAMP) $(LAYOUT))
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	$$(call run,$(1),$(LAYOUT) flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
@@ -90,7 +94,7 @@ FINAL = $(BUILD)/final/recovery_engine
 finish: $(FINAL).def $(FINAL).gds
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco/eco.odb flow/finish.tcl flow/picture.tcl flow/checks.tcl $(SETTINGS) $(TIMING),$(LAYOUT))
+	$(call stamp,$(BUILD)/eco/eco.odb flow/finish.tcl flow/picture.tcl flow/checks.tcl $(SETTINGS) $(TIMING),$(GRADE_STAMP) $(LAYOUT))
 
 $(FINAL).def: $(BUILD)/final/inputs.sha
 	$(call run,finish,$(LAYOUT) flow/finish.tcl,$(BUILD)/final/finish.log)
@@ -119,10 +123,10 @@ MERGE_GDS = set -- $(STREAM_VIEWS); strm2gds --lefdef-no-implicit-lef --lefdef-l
 
 # An ECO keeps the grid, so its sign-off reads the release's power sources.
 ifndef ECO
-POWER_SOURCES = signoff/power_sources.toml
+POWER_SOURCES ?= signoff/power_sources.toml
 
 $(POWER_SOURCES): $(FINAL).def flow/power_sources.tcl $(SETTINGS)
-	$(call run,power sources,$(LAYOUT) flow/power_sources.tcl,$(BUILD)/final/power_sources.log)
+	$(call run,power sources,POWER_SOURCES=$@ $(LAYOUT) flow/power_sources.tcl,$(BUILD)/final/power_sources.log)
 endif
 
 signoff-inputs: $(BUILD)/synth/recovery_engine.v $(FINAL).def $(FINAL).gds $(POWER_SOURCES)
@@ -143,8 +147,10 @@ handoff: signoff-inputs
 	$(MAKE) -j3 handoff-views
 	$(MAKE) -j4 reports
 	$(MAKE) $(HANDOFF)/clock_wire_length.rpt
+	$(MAKE) $(FINAL)_leakage.rpt
 	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports
 	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(HANDOFF)/
+	cp $(FINAL)_leakage.rpt $(HANDOFF)/reports/leakage.rpt
 	cp $(BUILD)/synth/recovery_engine.v $(HANDOFF)/recovery_engine_synth.v
 	cp $(foreach mode,$(REPORT_MODES),$(REPORTS)/sdc/$(mode).sdc) $(HANDOFF)/sdc/
 	for mode in $(REPORT_MODES); do rm -rf $(HANDOFF)/reports/$$mode; cp -r $(REPORTS)/$$mode $(HANDOFF)/reports/; done
@@ -201,6 +207,10 @@ sdc-readback-selftest: $(REPORTS)/func.figures flow/sdc_readback.tcl
 	@grep -q "readback: .*hdr_valid" $(REPORTS)/selftest.log || { echo "readback self-test: failed for another reason"; tail $(REPORTS)/selftest.log; exit 1; }
 	@echo "readback self-test: the copy without the input delay of hdr_valid fails as it must"
 
+# Leakage of the final netlist at SS, 0.63 V and 100 C
+$(FINAL)_leakage.rpt: $(FINAL).def flow/leakage.tcl flow/settings.tcl constraints/func.sdc
+	$(call run,leakage,$(TIMER) flow/leakage.tcl,$(BUILD)/final/leakage.log)
+
 # The README's picture: placement, macros and clock, without signal wires.
 doc/layout.png: $(FINAL).def flow/picture.tcl
 	$(call run,readme picture,STAGE=final PICTURE_DEF=$(FINAL).def PICTURE_OUT=$@ PICTURE_WIDTH=640 PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/final/readme_picture.log)
@@ -210,7 +220,7 @@ doc/layout.png: $(FINAL).def flow/picture.tcl
 #------------------------------------------------------------------------------
 
 early: $(BUILD)/place/place.odb
-	signoff run signoff/recovery_engine.toml --early $(BUILD)/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out $(BUILD)/early
 
 clean:
 	rm -rf $(BUILD)
@@ -224,4 +234,5 @@ include checks/checks.mk
 include tools/checks.mk
 include model/murphi/model.mk
 include eco/eco1.mk
+include grade/grade.mk
 include ci.mk

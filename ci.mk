@@ -2,21 +2,28 @@
 # ci.mk -- checks run on every landing
 #------------------------------------------------------------------------------
 
-SIGNOFF_CONFIG = signoff/recovery_engine.toml
+SIGNOFF_CONFIG ?= signoff/recovery_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco1-function ci-early
+.PHONY: ci ci-function ci-eco1-function ci-grade-function ci-early ci-grade
 
-# Function first, release 1.0's and ECO 1's, then the flow through placement,
-# its equivalence with the RTL, the early sign-off of the placed design and
-# the floorplan targets.
-ci: ci-function ci-eco1-function place equiv ci-early checks-placed check-selftest-placed
+# Function first, release 1.0's, ECO 1's and the 1.0 GHz grade's, then the
+# flow through placement, its equivalence with the RTL, the early sign-off of
+# the placed design and the floorplan targets; then the grade's flow through
+# placement with its early sign-off and floorplan targets.
+ci: ci-function ci-eco1-function ci-grade-function place equiv ci-early checks-placed check-selftest-placed ci-grade
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
 
 ci-eco1-function: eco1-sources
 	signoff run $(ECO1_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_eco1_function
+
+ci-grade-function: grade-sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/ci_grade_function
+
+ci-grade: grade-early
+	$(GRADE_MAKE) checks-placed
 
 ci-early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early
@@ -29,7 +36,8 @@ ci-early: $(BUILD)/place/place.odb
 
 # Every stage of release 1.0 to GDS, then the sign-off command, the project's
 # own checks and the readback of the resolved constraints; then ECO 1 on that
-# database with its own sign-off and the same checks. The checks run even
+# database, and the 1.0 GHz grade, each with its own sign-off and the same
+# checks. The checks run even
 # when a sign-off fails, so every verdict is seen.
 SIGNOFF_FLAGS ?=
 
@@ -39,4 +47,5 @@ signoff: signoff-inputs handoff
 	$(MAKE) -j4 sdc-readback || status=1; \
 	$(MAKE) sdc-readback-selftest || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status

@@ -80,6 +80,11 @@ foreach candidate [list [expr {$rows - 8}] $rows [expr {$rows + 8}]] {
 }
 set height [expr {$rows * $row_height}]
 set width  [expr {round($height * $aspect_ratio / $site_width) * $site_width}]
+if {[llength $fixed_core]} {
+    lassign $fixed_core width height
+    set rows [expr {int(round($height / $row_height))}]
+    puts "floorplan: core fixed by the speed grade"
+}
 set foretold [expr {100 * ($fixed + $taps * $tap_area) / ($width * $height)}]
 
 puts "floorplan: cells            [format %9.1f $cell_area] um2"

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set def    $build/final/$top.def
 set output signoff/power_sources.toml
+if {[info exists ::env(POWER_SOURCES)]} { set output $::env(POWER_SOURCES) }
 
 foreach lef $lef_files { read_lef $lef }
 read_def $def

@@ -6,6 +6,10 @@ set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD)
 set top      recovery_engine
 
+# Speed grade: 850mhz for releases 1.0 and 1.1, 1ghz for the faster grade
+set grade 850mhz
+if {[info exists ::env(SPEED_GRADE)]} { set grade $::env(SPEED_GRADE) }
+
 # The layout tool's own commands stand behind hooks that the tool layer gives.
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 
@@ -25,10 +29,13 @@ set lef_files [list \
 set cell_releases {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
 set macro_views   [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram7_64x256.lib]
 
+# Thresholds that every timing session reads
+set thresholds    {LVT RVT}
+
 proc corner_views {corner} {
-    global platform cell_releases macro_views
+    global platform cell_releases macro_views thresholds
     set files {}
-    foreach vt {LVT RVT} {
+    foreach vt $thresholds {
         dict for {group release} $cell_releases {
             lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
         }
@@ -58,6 +65,9 @@ set aspect_ratio    1.5
 # repair buffers.
 set area_growth     1.49
 set core_margin     2.16
+# A speed grade keeps release 1.0's core, width and height in um, so that it
+# drops into the same slot; release 1.0 sizes its own.
+set fixed_core      [expr {$grade eq "850mhz" ? {} : {151.092 100.710}}]
 set site            asap7sc7p5t
 set row_height      0.270
 set site_width      0.054

@@ -1,0 +1,94 @@
+{
+  "top": "recovery_engine",
+  "files": [
+    "build/1ghz/src/rtl/recovery_pkg.sv",
+    "build/1ghz/src/rtl/clock_gate.sv",
+    "build/1ghz/src/rtl/reset_sync.sv",
+    "build/1ghz/src/rtl/sync_bit.sv",
+    "build/1ghz/src/rtl/sram_state.sv",
+    "build/1ghz/src/rtl/sram_bitmap.sv",
+    "build/1ghz/src/rtl/sram_event_queue.sv",
+    "build/1ghz/src/rtl/sram_action_queue.sv",
+    "build/1ghz/src/rtl/intake.sv",
+    "build/1ghz/src/rtl/timeout_scanner.sv",
+    "build/1ghz/src/rtl/recovery_qualifier.sv",
+    "build/1ghz/src/rtl/exchange_tracker.sv",
+    "build/1ghz/src/rtl/action_builder.sv",
+    "build/1ghz/src/rtl/register_port.sv",
+    "build/1ghz/src/rtl/verdict_output.sv",
+    "build/1ghz/src/rtl/recovery_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "recovery_engine_tb",
+    "files": [
+      "build/1ghz/src/model/recovery_model.sv",
+      "build/1ghz/src/tb/recovery_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=lanes",
+      "+test=abort_race",
+      "+test=timeouts",
+      "+test=queues",
+      "+test=recovery",
+      "+test=window",
+      "+test=core_reset",
+      "+test=reg_reset"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/1ghz/src/model/recovery_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
