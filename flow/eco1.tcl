@@ -385,9 +385,14 @@ legalize
 
 # Hold is padded by buffers in front of the new flops' data and scan pins and
 # the scan pin that they now drive, until every scene keeps the margin.
+# A pin without a hold slack stops the script, since an untimed end would
+# otherwise pass as met.
 proc hold_slack {inst pin} {
     set slack [get_property [get_pins [$inst getName]/$pin] slack_min]
-    expr {[string is double -strict $slack] ? $slack : 1e6}
+    if {![string is double -strict $slack] || abs($slack) >= 1e29} {
+        error "eco1: no hold slack on [$inst getName]/$pin ('$slack')"
+    }
+    return $slack
 }
 
 set hold_ends [list [list $follower SI]]
