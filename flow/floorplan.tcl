@@ -253,6 +253,44 @@ set_io_pin_constraint -region bottom:[format %.2f $x0]-[format %.2f $south_field
     -pin_names [port_names {reg_* rst_n reg_clk reg_rst_n}]
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 
+# A speed grade takes every signal pin of release 1.0's floorplan as it
+# stands, shape, layer and status, so that it drops into the same slot. The
+# pin placer would otherwise order the pins by the grade's own netlist.
+proc copy_pins {def} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+    set file  [open $def]
+    set text  [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS 1000 ;} $text]} { error "floorplan: $def is not in units of 1 nm" }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} { error "floorplan: $def has no PINS" }
+    set copied 0
+    foreach entry [regexp -all -inline {\n    - [^;]*;} $pins] {
+        if {[string match {*USE POWER*} $entry] || [string match {*USE GROUND*} $entry]} continue
+        if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+                 $entry -> name layer x1 y1 x2 y2 status x y]} {
+            error "floorplan: pin entry not read: [string trim $entry]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: no port $name for the pin of $def" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        # The database keeps a fixed pin as FIRM, which it writes as FIXED.
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+        incr copied
+    }
+    if {$copied != [llength [$block getBTerms]]} {
+        error "floorplan: $copied pins copied for [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: $copied pins copied from $def"
+}
+
+if {$pin_source ne ""} { copy_pins $pin_source }
+
 #------------------------------------------------------------------------------
 # Checks and checkpoint
 #------------------------------------------------------------------------------

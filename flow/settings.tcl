@@ -87,6 +87,8 @@ set row_min_width   14.0
 
 set pin_hor_layers  {M4 M6}
 set pin_ver_layers  {M5 M7}
+# A speed grade copies its pins from release 1.0's floorplan DEF.
+set pin_source      [expr {[info exists ::env(PIN_SOURCE)] ? $::env(PIN_SOURCE) : ""}]
 
 #------------------------------------------------------------------------------
 # Scan

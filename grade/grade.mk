@@ -34,12 +34,18 @@ GRADE_BUILD  = $(GRADE)/flow
 GRADE_CONFIG = signoff/recovery_engine_1ghz.toml
 GRADE_MAKE   = $(MAKE) --no-print-directory GRADE_BUILD_RUNNING=1 SPEED_GRADE=1ghz CORE_PERIOD_PS=1000 \
                BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" RTL_DIR=$(GRADE_SRC)/rtl CHECKS=$(GRADE)/checks \
-               SIGNOFF_CONFIG=$(GRADE_CONFIG) POWER_SOURCES=signoff/power_sources_1ghz.toml
+               SIGNOFF_CONFIG=$(GRADE_CONFIG) POWER_SOURCES=signoff/power_sources_1ghz.toml \
+               PIN_SOURCE=$(GRADE_PINS)
+
+# The grade's pins are release 1.0's, copied from its floorplan.
+GRADE_PINS = $(BUILD)/floorplan/floorplan.def
+
+$(GRADE_PINS): $(BUILD)/floorplan/floorplan.odb
 
 .PHONY: grade grade-synth grade-place grade-route grade-finish grade-early
 grade: grade-finish
 
-grade-synth: grade-sources
+grade-synth: grade-sources $(GRADE_PINS)
 	$(GRADE_MAKE) synth
 
 grade-place: grade-synth
@@ -60,12 +66,16 @@ grade-early: grade-place
 
 GRADE_VIEWS = views/release-1.2
 
-.PHONY: grade-handoff grade-views
+.PHONY: grade-handoff grade-views grade-picture
 grade-handoff: grade-synth
 	$(GRADE_MAKE) handoff
 
 grade-views: grade-synth
 	$(GRADE_MAKE) VIEWS=$(GRADE_VIEWS) views
+
+# The grade's layout picture, beside release 1.0's in doc/
+grade-picture: grade-synth
+	$(GRADE_MAKE) LAYOUT_PICTURE=doc/layout_1ghz.png layout-picture
 
 #------------------------------------------------------------------------------
 # Sign-off and the project's own checks on the grade's layout
