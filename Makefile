@@ -9,11 +9,13 @@ BUILD ?= build/flow
 CORE_PERIOD_PS ?= 1176
 SPEED_GRADE    ?= 850mhz
 GRADE_STAMP     = CORE_PERIOD_PS=$(CORE_PERIOD_PS) SPEED_GRADE=$(SPEED_GRADE)
+# A speed grade copies its pins from release 1.0's floorplan DEF.
+PIN_SOURCE     ?=
 RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/flow.mk
 
-export BUILD PLATFORM_DIR THREADS CORE_PERIOD_PS SPEED_GRADE
+export BUILD PLATFORM_DIR THREADS CORE_PERIOD_PS SPEED_GRADE PIN_SOURCE
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
@@ -76,7 +78,7 @@ endef
 # The build of an ECO (ECO set) starts from the routed database that its own
 # script writes, and makes no earlier stage.
 ifndef ECO
-$(eval $(call stage,floorplan,$(BUILD)/synth/recovery_engine.v))
+$(eval $(call stage,floorplan,$(BUILD)/synth/recovery_engine.v,$(PIN_SOURCE)))
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/pdn/pdn.odb))
@@ -212,7 +214,12 @@ $(FINAL)_leakage.rpt: $(FINAL).def flow/leakage.tcl flow/settings.tcl constraint
 	$(call run,leakage,$(TIMER) flow/leakage.tcl,$(BUILD)/final/leakage.log)
 
 # The README's picture: placement, macros and clock, without signal wires.
-doc/layout.png: $(FINAL).def flow/picture.tcl
+LAYOUT_PICTURE ?= doc/layout.png
+
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FINAL).def flow/picture.tcl
 	$(call run,readme picture,STAGE=final PICTURE_DEF=$(FINAL).def PICTURE_OUT=$@ PICTURE_WIDTH=640 PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/final/readme_picture.log)
 
 #------------------------------------------------------------------------------

@@ -74,6 +74,7 @@ set classes [list \
     s2_macro_address [list -to [get_pins -of_objects $banks -filter "name =~ r*_in*"]] \
     s5_macro_write   [list -to [get_pins -of_objects $banks -filter "name =~ w*_in*"]] \
     qualifier        [list -to [get_cells u_recovery_qualifier.*]] \
+    verdict_s4       [list -to [get_cells "$tracker.verdict_*"]] \
     queue_macros     [list -through [get_pins -of_objects $queues -filter "direction != output"]] \
     headers_in       [list -from [get_ports hdr_*]] \
     commands_in      [list -from [get_ports {cmd_valid cmd_opcode* cmd_port* cmd_exchange_id*}]] \
