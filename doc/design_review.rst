@@ -204,3 +204,41 @@ and of the patched bench (test ba_rjt, which test=recovery also runs).
 |      | delivered as not tracked (message model).    |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 
+
+3. The 1.0 GHz grade
+====================
+
+The 1.0 GHz grade (release 1.2) builds release 1.1's function again for a
+faster clock on the same outline. Its plan was reviewed in the same way before
+the grade's patches, settings and configuration were written, above all
+against the budgets. The findings are listed below with what covers each. The
+runs and checks named are those of ``signoff/recovery_engine_1ghz.toml``.
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| G1   | With the 850 MHz reset value kept, a tick is | serious  | The grade sets CLOCK_PERIOD_PS to 1000   | bench at 1.0 ns with the       |
+|      | 34,013,606 cycles, 34.0 ms at 1.0 GHz. After |          | in the package, so TICK_CYCLES resets to | grade's patches (reset-value   |
+|      | a core reset alone an OPEN is taken before   |          | 40,000,000, and the reference model's    | reads, timeout windows), runs  |
+|      | firmware can rewrite TICK_CYCLES, E_D_TOV    |          | reset value follows. Firmware converts   | r011 and r012                  |
+|      | then aborts after 1.70 s and R_A_TOV frees   |          | times with the 1.0 ns period.            |                                |
+|      | an entry and its ELS ID after 8.50 s.        |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| G2   | The grade draws about 17% more current, so   | serious  | The drop-in is claimed for pins and      | power and ir checks of the     |
+|      | the block's drop rises from 0.62% to about   |          | outline only. The integration notes give | grade's sign-off, integration  |
+|      | 0.73%, and a parent grid sized for release   |          | the grade's supply current, its drop and | notes section 16, runs r011    |
+|      | 1.1's current carries 17% more.              |          | the parent's remaining share of the 2%.  | and r012                       |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| G3   | The closure list was release 1.0's. Release  | minor    | The list is derived from release 1.1's   | worst path of each class at    |
+|      | 1.1's worst path, ``verdict_reason[2]``      |          | sign-off: internal paths lose 176 ps,    | 1.0 GHz beside release 1.1's,  |
+|      | through the ECO gate (56.2 ps), and the core |          | port paths 176 ps less the cut in their  | run r011                       |
+|      | reset tree to the action word (104.6 ps)     |          | outside budget.                          |                                |
+|      | fail at 1.0 GHz and were not named; port     |          |                                          |                                |
+|      | paths lose less than 176 ps.                 |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+The lesser points were taken into the grade as well. The integration notes
+give the port budgets in ps and the clock's mean arrival beside release 1.1's,
+the grade is held to one header a cycle, a macro move would change no
+obstruction of the abstract (none was made), and the verdict latency of 8
+cycles is 8.0 ns at this grade.

@@ -447,10 +447,12 @@ Firmware must keep the rules below.
   entry has expired is not consumed. The transmit frame builder must
   therefore take actions well within R_A_TOV.
 - Timeouts are programmed in ticks of TICK_CYCLES core cycles. A time t needs
-  ceil(t / (TICK_CYCLES x 1.176 ns)) ticks, so that the timeout does not
-  expire early. A limit of 255 ticks does not expire.
+  ceil(t / (TICK_CYCLES x P)) ticks, where P is the core period (1.176 ns, or
+  1.000 ns at the 1.0 GHz grade), so that the timeout does not expire early. A
+  limit of 255 ticks does not expire.
 - After a core reset the configuration holds its reset values (a tick of
-  40 ms, E_D_TOV of 2 s and R_A_TOV of 10 s), and no exchange is open.
+  40 ms at either grade, E_D_TOV of 2 s and R_A_TOV of 10 s), and no exchange
+  is open.
   Firmware reprograms the block once STATUS[0] reads 0.
 - Events must be read steadily. While the event queue is full, header-lane
   events are lost and counted in EVENTS_LOST, and the scanner stops.
@@ -824,3 +826,158 @@ The release 1.1 views carry an attribute that the view writer adds,
 come from separate registers, and the equivalence proofs compare both with
 the RTL, so the attribute is wrong and the parent's tools must ignore it.
 
+
+
+16. Release 1.2, the 1.0 GHz grade
+==================================
+
+Release 1.2 is release 1.1's function with the core clock at 1.0 GHz (the
+specification, section 22). It is a new build of the same RTL, with
+CLOCK_PERIOD_PS of 1000 in the parameter package, and it drops into release
+1.0's slot: the die, pins, pin order and abstract LEF are release 1.0's, and
+the grade's sign-off holds its pins and outline to release 1.0's final DEF.
+The drop-in holds for pins and outline only. The grade draws more current,
+which section 16.4 gives, and its scan chains and timing views are its own.
+Its figures are from run r011.
+
+16.1 Clocks and port budgets
+----------------------------
+
+Each port budget keeps its share of the core period. The parent's share of
+each core port path is listed below in ps, counted from the clock edge at the
+mean arrival at the block's registers, as in section 5. The register port and
+the scan shift budgets are those of section 5.
+
+===============================================  ======  ========  ========
+Ports                                            Share   850 MHz   1.0 GHz
+===============================================  ======  ========  ========
+``hdr_*`` in                                     40.0%   470       400
+``action_ready`` in, ``action_valid`` and        40.0%   470       400
+``action_data`` out
+``cmd_valid``, ``cmd_opcode``, ``cmd_port``,     45.1%   530       451
+``cmd_exchange_id`` in, ``cmd_ready`` out
+``event_ready`` in, ``event_valid`` and          45.1%   530       451
+``event_data`` out
+``verdict_*`` out                                50.2%   590       502
+``scan_in[14:0]``, ``scan_out[14:0]`` in the     40.0%   470       400
+functional modes
+===============================================  ======  ========  ========
+
+The clock's mean arrival at the core registers is 187.5 ps at SS aged, against
+189.8 ps in release 1.1, and 112.2 ps at FF (sign-off, r011). The crossings
+and ``rst_n`` and ``reg_rst_n`` are bounded to one core period, 1.000 ns.
+
+16.2 Timing by port
+-------------------
+
+The slack of each port group is listed below in ps, from the flow's reports of
+run r011, with setup at SS and hold at FF under the aged derates.
+
+==========================  ==========  ==========  ==========  ==========
+Port group                  func setup  func hold   shift       shift hold
+                            SS          FF          setup SS    FF
+==========================  ==========  ==========  ==========  ==========
+headers in                  183.7       16.9        5,585.0     16.9
+commands in                 195.0       18.4        5,647.3     27.0
+``cmd_ready`` out           315.6       65.3        5,765.3     65.4
+verdicts out                228.4       53.8        5,729.0     53.8
+actions out                 193.8       66.6        5,592.5     66.7
+``action_ready`` in         57.5        15.9        5,458.8     15.8
+events out                  246.6       54.6        5,696.3     54.7
+``event_ready`` in          50.1        24.8        5,502.4     24.8
+register port in            5,524.5     17.9        5,524.1     28.4
+register port out           5,754.7     49.2        5,755.1     48.2
+scan in                     254.5       18.2        5,655.8     18.2
+scan out                    256.3       57.3        5,479.4     57.4
+reset pins                  879.3       none        196.6       none
+==========================  ==========  ==========  ==========  ==========
+
+The worst slack of each mode, from the grade's sign-off, is listed below in ps.
+
+=============  ==========  =====  =====  =====  =====  =====  =====
+Mode           Derates     Setup  Setup  Setup  Hold   Hold   Hold
+                           SS     TT     FF     SS     TT     FF
+=============  ==========  =====  =====  =====  =====  =====  =====
+func           aged        41.2   198.2  275.3  37.7   23.6   14.5
+func_fresh     fresh       91.9   223.0  294.7  42.5   27.8   16.1
+shift          aged        170.6  449.1  591.1  37.7   23.6   14.5
+shift_fresh    fresh       221.8  482.9  614.3  42.5   27.8   16.1
+=============  ==========  =====  =====  =====  =====  =====  =====
+
+16.3 Firmware and times
+-----------------------
+
+Every figure in cycles is the same at both grades, and times convert with the
+grade's period of 1.000 ns. The verdict still follows its header by 8 cycles,
+8.0 ns at this grade, so the receive buffer's fixed delay is set in cycles
+and needs no change. TICK_CYCLES resets to 40,000,000, a tick of exactly
+40 ms, so E_D_TOV (50 ticks) and R_A_TOV (250 ticks) reset to 2 s and 10 s,
+as in release 1.1. A time t needs ceil(t / (TICK_CYCLES x 1.000 ns)) ticks,
+and a firmware image written for release 1.1 that programs TICK_CYCLES with
+34,013,606 gets ticks of 34.0 ms on this grade. A write of TICK_CYCLES acts on
+the tick in progress as the interface specification, section 9.8, states.
+
+16.4 Power, current, leakage and IR-drop share
+----------------------------------------------
+
+The figures of both releases are listed below from their sign-offs (release
+1.1 from run r010), with the leakage at SS from the project's own script
+(``flow/leakage.tcl``, which reads the final netlist with the SS views at
+0.63 V and 100 C). Every figure rests on the typical-only macro views and the
+assumed macro power (3.0 and 1.6 mW per macro in release 1.1, 3.53 and
+1.89 mW in release 1.2), so each is an estimate.
+
+==================================  ============  ============
+Figure                              Release 1.1   Release 1.2
+==================================  ============  ============
+power at TT, workload               35.21 mW      41.33 mW
+macros, assumed power included      27.41 mW      32.05 mW
+standard cells                      7.80 mW       9.28 mW
+supply current at 0.70 V            50.3 mA       59.0 mA
+leakage at TT (sign-off)            1.30 mW       1.30 mW
+leakage at SS, 100 C                1.366 mW      1.367 mW
+  standard cells                    0.077 mW      0.078 mW
+  macros (typical-only views)       1.289 mW      1.289 mW
+IR drop, VDD                        0.62%         0.73%
+IR drop, VSS                        0.62%         0.73%
+parent's share, VDD                 1.38%         1.27% (8.90 mV)
+==================================  ============  ============
+
+The grade draws 17.4% more current than release 1.1, so a parent grid sized
+for release 1.1's current must be checked again: the block's own drop is
+5.10 mV (0.729%) on VDD at bitmap bank 2 and 5.08 mV (0.726%) on VSS at the
+event queue, and the parent may drop the remaining 1.271% and 1.274% of the
+0.70 V supply between its bumps and the block's M9 straps, with the same bump
+array as section 10. The leakage hardly changes, because both releases are
+about 92% RVT and the macros' typical-only views give most of it.
+
+16.5 Scan chains
+----------------
+
+The grade's chains are stitched afresh by location, so their lengths differ
+from release 1.1's and so does the polarity of most outputs, since every flop
+inverts. The chains are listed below from ``build/1ghz/flow/place/scan_chains.txt``.
+
+=========  ==============  =========  ===========  ===============
+Chains     Port bits       Clock      Flops        ``scan_out``
+=========  ==============  =========  ===========  ===============
+0 to 13    0 to 13         core_clk   256 each     true
+14         14              core_clk   243          inverted
+15         15              reg_clk    76           true
+=========  ==============  =========  ===========  ===============
+
+The parent's test patterns must therefore be those of release 1.2's chain
+list. The scan shift check passed through all 16 chains of the grade's placed
+and final netlists (run r011).
+
+16.6 Views
+----------
+
+``make grade-handoff`` builds the grade's hand-off in ``build/1ghz/flow/handoff``
+with its manifest, as section 13 describes. Its LEF and Liberty views are
+committed in ``views/release-1.2``, and the grade's sign-off holds them equal
+to the views just built. The abstract LEF equals release 1.0's byte for byte.
+The view check passes on every view of the grade. The views are more
+pessimistic than the flat block by at most 6.8 ps in setup (``cmd_valid`` at
+SS) and 14.7 ps in hold (``reg_addr[7]`` at SS, 7.5 ps at FF), and never more
+optimistic beyond the check's 1 ps of rounding.

@@ -29,12 +29,16 @@ scan and test      ``scan_``,              north  both      scan shift
                    ``test_mode``
 =================  ======================  =====  ========  =======================
 
-``clk`` runs at 850 MHz (1.176 ns) and ``reg_clk`` at 100 MHz. The two are
-asynchronous. Both run at 100 MHz in scan shift.
+``clk`` runs at 850 MHz (1.176 ns), or at 1.0 GHz (1.000 ns) in the 1.0 GHz
+grade, and ``reg_clk`` at 100 MHz. The two are asynchronous. Both run at
+100 MHz in scan shift.
 
-This specification covers release 1.1, which is release 1.0 with ECO 1. The
-differences from release 1.0 are listed in the *Recovery engine
-specification*, section 21.
+This specification covers releases 1.1 and 1.2. Release 1.1 is release 1.0
+with ECO 1, and release 1.2 is release 1.1 at the 1.0 GHz grade. The
+differences are listed in the *Recovery engine specification*, sections 21
+and 22. At the 1.0 GHz grade every figure given in cycles holds as it is, so
+the verdict latency of 8 cycles is 8.0 ns, and TICK_CYCLES resets to
+40,000,000. Times convert to cycles with the grade's core period.
 
 
 2. Ports
@@ -285,7 +289,8 @@ Addr   Name              Domain  Access  Reset         Meaning
                                                        synchronized to reg_clk
 0x10   CONTROL           core    RW      0x00000001    [0] scanner enable
 0x11   TICK_CYCLES       core    RW      34,013,606    [26:0] core cycles per tick, values below
-                                                       1,024 act as 1,024
+                                         (1.0 GHz:     1,024 act as 1,024
+                                         40,000,000)
 0x12   E_D_TOV           core    RW      50            [7:0] ticks
 0x13   R_A_TOV           core    RW      250           [7:0] ticks
 0x14   ELS_ID_BASE       core    RW      0xFFC0        [15:0] first of the 32 reserved ELS
@@ -441,10 +446,17 @@ finds no entry and, since reserved IDs are not opened as exchanges, is
 delivered with reason NOT_TRACKED without an event. A BA_ACC or BA_RJT that
 meets the expiry of its entry is treated in the same way, with BA_ACC_RECEIVED
 or BA_RJT_RECEIVED, except that one matched after the free gets DROP ABORTED
-without an event while its exchange is still open. A reply taken at least 4
-cycles before tick T + R_A_TOV + 1 begins, where T is the tick in the action
-word of its request, always finds its entry, and an LS_ACC or BA_ACC then
-advances it.
+without an event while its exchange is still open.
+
+An entry is freed at the end of the fourth cycle of tick T + R_A_TOV + 1, where
+T is the tick in the action word of its last request, and never earlier. A
+reply taken in the first cycle of that tick or earlier therefore always finds
+its entry, and an LS_ACC or BA_ACC then advances it. The free is one cycle
+later when another entry's QSEND or QEXPIRE issued in the first cycle of that
+tick, or when a command issues in the second. It is two cycles later for each
+lower-numbered entry that expires with it, and it waits as long as the event
+staging has no entry to reserve (section 9.4). With none of these, two entries
+are freed at the same distance from the start of their ticks.
 
 When the free falls at the end of the reply's S3 cycle, the entry is already
 free in the reply's S4 cycle, and a SCAN whose S4 is that cycle can commit

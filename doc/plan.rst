@@ -414,7 +414,9 @@ R_A_TOV        10 s       ceil(10 s / tick)         250 ticks
 =============  =========  ========================  ====================
 
 The tick as built is 34,013,606 x 1.176 ns = 40.000001 ms, so 50 and 250
-ticks are at least 2 s and 10 s. These values are the reset values of the
+ticks are at least 2 s and 10 s. At the 1.0 GHz grade (section 22) the tick is
+ceil(40 ms / 1.000 ns) = 40,000,000 cycles, exactly 40 ms, and E_D_TOV and
+R_A_TOV keep 50 and 250 ticks. These values are the reset values of the
 registers TICK_CYCLES, E_D_TOV and R_A_TOV, which a testbench can lower for
 short timeouts. TICK_CYCLES below 1,024 is taken as 1,024.
 
@@ -461,7 +463,12 @@ The transmission tick is the tick at which the ABTS (commit) or the REC (QSEND)
 is pushed into the action queue, which the action word also carries. An
 entry has expired when (now - tick) mod 256 > R_A_TOV, and QEXPIRE then frees
 the lowest expired entry and raises RECOVERY_DONE, with outcome 1 if the entry
-had reached QUALIFIED and 0 otherwise. A BA_RJT does not move an entry, so an
+had reached QUALIFIED and 0 otherwise. QEXPIRE of an expired entry issues
+in the second cycle of the tick in which it expires and frees the entry at the
+end of the fourth. It issues later when a command takes the second lane, when
+a QSEND or QEXPIRE issued in the cycle before, when a lower-numbered entry is
+also expired, or when the event staging has no entry to reserve. Expired
+entries are freed in order of entry number, two cycles apart. A BA_RJT does not move an entry, so an
 entry whose ABTS was rejected is freed in ABTS_SENT with outcome 0. A CLOSE of
 the exchange does not free its entry.
 If a header's advance and a QEXPIRE free meet on one entry in one cycle, the
@@ -1103,3 +1110,52 @@ release 1.0 as well, for BA_ACC_RECEIVED and REC_REPLY_RECEIVED. A BA_RJT on
 an entry in a later state, or one that matches no valid entry, is judged as in
 release 1.0, and BA_RJT stays in the control class. The ports, the register
 map, the verdict latency and the other events are unchanged.
+
+
+22. Speed grades
+================
+
+The engine is built at two speed grades from one RTL. Releases 1.0 and 1.1 run
+the core at 850 MHz, and release 1.2 is release 1.1's function at 1.0 GHz, for
+a parent that clocks its receive path at 1 GHz. The grade sets only
+CLOCK_PERIOD_PS in the parameter package, so that every time-based reset value
+holds its time. Its outline, pins and pin order are release 1.0's, so it fits
+the same slot. The items that differ are listed below.
+
+==============================  ==========================  ==========================
+Item                            850 MHz (1.0, 1.1)          1.0 GHz (1.2)
+==============================  ==========================  ==========================
+core period                     1.176 ns                    1.000 ns
+headers in, actions each way    470 ps (40.0%)              400 ps (40.0%)
+commands and events each way    530 ps (45.1%)              451 ps (45.1%)
+verdicts out                    590 ps (50.2%)              502 ps (50.2%)
+crossing and reset-pin bound    1.176 ns                    1.000 ns
+CLOCK_PERIOD_PS                 1176                        1000
+TICK_CYCLES reset value         34,013,606 (0x020701A6)     40,000,000 (0x02625A00)
+tick as built                   40.000001 ms                40.000000 ms
+E_D_TOV and R_A_TOV reset       50 and 250 ticks            50 and 250 ticks
+verdict latency                 8 cycles, 9.41 ns           8 cycles, 8.00 ns
+headers at most                 850 M/s                     1,000 M/s
+assumed macro power             3.0 and 1.6 mW              3.53 and 1.89 mW
+==============================  ==========================  ==========================
+
+The port budgets keep their share of the core period, and the register port,
+scan shift, uncertainty, slews, fanout, layers, IR-drop limit and aging grade
+are the same at both grades. The reset value of TICK_CYCLES is
+ceil(40 ms / period), and E_D_TOV and R_A_TOV follow from the tick as in
+section 9. A header still takes 8 cycles to its verdict, so the receive
+buffer's fixed delay follows in cycles and is 8.0 ns at 1.0 GHz.
+
+Both grades use LVT and RVT cells and no SLVT, within the limit of 25%. At
+850 MHz synthesis weighs the leakage of LVT against its speed. At 1.0 GHz it
+weighs no leakage and builds adders from gates, since carries that rippled
+through the one-bit full adder from ``event_ready`` and ``action_ready``
+missed the faster clock. The final netlists hold the cells below (taps and
+fill left out, run r011).
+
+==========  =================  =================  =====
+Release     LVT                RVT                SLVT
+==========  =================  =================  =====
+1.1         2,139 (7.5%)       26,437 (92.5%)     0
+1.2         2,124 (7.6%)       25,804 (92.4%)     0
+==========  =================  =================  =====
