@@ -821,10 +821,23 @@ decode, by up to 17.1 ps, ``clk`` by up to 11.1 ps, and ``hdr_data[88]`` and
 ``hdr_crc_ok`` by up to 2.7 ps, whose nets were routed again. The view check of
 section 13 passes on every release 1.1 view.
 
-The release 1.1 views carry an attribute that the view writer adds,
-``same_signal : "=verdict_code[0]"`` on ``verdict_reason[2]``. The two outputs
-come from separate registers, and the equivalence proofs compare both with
-the RTL, so the attribute is wrong and the parent's tools must ignore it.
+The release 1.1 views carry the attribute ``same_signal : "=verdict_code[0]"``
+on ``verdict_reason[2]``. The view writer adds it to an output that its own
+analysis of the netlist, under the functional case analysis, finds always
+equal to an earlier output (``"!name"`` for the complement), whatever the
+registers, buffers and timing tables between them. Probes on small netlists
+showed it marking two flops with one D net, one flop behind two buffers and
+equal logic of different structure, and leaving unmarked flops whose D
+differs. For these two outputs the judgement is wrong. ``verdict_code[0]`` is
+1 only for DROP, which always comes with a reason of 4 to 6, but a HOLD with
+reason COUNT_ONLY (code 2, reason 7) drives ``verdict_code[0]`` low and
+``verdict_reason[2]`` high. Such verdicts occur in normal operation once a
+sequence leaves the window (1,003 cycles of bench run test=window, on the RTL
+and on the final netlist). A solver on the final netlist, with the register
+values left free, also finds the two registers' inputs unequal. The attribute
+came with the ECO's gates in front of both registers. The parent must not treat the two outputs as one signal, and a
+timer that honours the attribute (laypnr times the inputs of a gate that both
+drive as switching together) must be told to ignore it.
 
 
 
@@ -981,3 +994,13 @@ The view check passes on every view of the grade. The views are more
 pessimistic than the flat block by at most 6.8 ps in setup (``cmd_valid`` at
 SS) and 14.7 ps in hold (``reg_addr[7]`` at SS, 7.5 ps at FF), and never more
 optimistic beyond the check's 1 ps of rounding.
+
+The grade's views carry two ``same_signal`` attributes of the kind described
+in section 15.3, and neither has ``verdict_reason[2]``. ``scan_out[15]`` is
+marked ``"!reg_rdata[1]"`` and ``verdict_buf_tag[10]`` is marked
+``"!scan_out[13]"``. In the functional mode ``scan_out[13]`` is the inverted
+output of the last flop of chain 13, the verdict's buffer tag bit 9, and
+``scan_out[15]`` that of the core-ready synchronizer. Tag bits 9 and 10 come
+from separate header inputs, and ``reg_rdata[1]`` is bit 1 of the last
+register read, so both attributes are wrong in the same way and must be
+ignored.

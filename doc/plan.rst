@@ -1150,12 +1150,13 @@ Both grades use LVT and RVT cells and no SLVT, within the limit of 25%. At
 850 MHz synthesis weighs the leakage of LVT against its speed. At 1.0 GHz it
 weighs no leakage and builds adders from gates, since carries that rippled
 through the one-bit full adder from ``event_ready`` and ``action_ready``
-missed the faster clock. The final netlists hold the cells below (taps and
-fill left out, run r011).
+missed the faster clock. The final layouts hold the logic cells below, as
+the project's SLVT check counts them (macros, taps, ties and fill left out,
+run r011).
 
-==========  =================  =================  =====
-Release     LVT                RVT                SLVT
-==========  =================  =================  =====
-1.1         2,139 (7.5%)       26,437 (92.5%)     0
-1.2         2,124 (7.6%)       25,804 (92.4%)     0
-==========  =================  =================  =====
+==========  =================  =================  =====  =======
+Release     LVT                RVT                SLVT   All
+==========  =================  =================  =====  =======
+1.1         1,945 (7.0%)       25,861 (93.0%)     0      27,806
+1.2         1,930 (7.1%)       25,228 (92.9%)     0      27,158
+==========  =================  =================  =====  =======

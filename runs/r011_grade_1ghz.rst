@@ -184,19 +184,24 @@ the plan's subtraction gave, because the reset tree was built again.
 6. Threshold mix, power and clock
 =================================
 
-The cells of each final netlist by threshold (taps and fill left out, from
-``flow/leakage.tcl``):
+The logic cells of each final layout by threshold, as the project's SLVT
+check counts them (macros, taps, ties and fill left out):
 
 =========  ==============  ===============  =====  =======
 Release    LVT             RVT              SLVT   All
 =========  ==============  ===============  =====  =======
-1.1        2,139 (7.5%)    26,437 (92.5%)   0      28,576
-1.2        2,124 (7.6%)    25,804 (92.4%)   0      27,928
+1.1        1,945 (7.0%)    25,861 (93.0%)   0      27,806
+1.2        1,930 (7.1%)    25,228 (92.9%)   0      27,158
 =========  ==============  ===============  =====  =======
 
+The grade's placed design held 4,110 LVT cells (15.5%) in CI's check of the
+same inputs, so about half of the LVT that placement had is gone after the
+clock tree, routing and ECO stages. Which repair takes it out was not
+traced.
+
 The plan held LVT as the first lever and SLVT as the second. Neither was
-needed beyond what synthesis chose: the grade closed with 7.6% LVT and no
-SLVT, and the paths that limited it in section 1 were a structure (the ripple
+needed beyond what synthesis and repair chose: the grade closed with 7.1%
+LVT and no SLVT, and the paths that limited it in section 1 were a structure (the ripple
 carry), not a threshold.
 
 Power, clock and drop from the two sign-offs (release 1.1 from r010):
