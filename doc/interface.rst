@@ -451,7 +451,10 @@ without an event while its exchange is still open.
 An entry is freed at the end of the fourth cycle of tick T + R_A_TOV + 1, where
 T is the tick in the action word of its last request, and never earlier. A
 reply taken in the first cycle of that tick or earlier therefore always finds
-its entry, and an LS_ACC or BA_ACC then advances it. The free is one cycle
+its entry. One taken at least two cycles before the tick begins also
+completes its S4 before the free, so an LS_ACC or BA_ACC then advances the
+entry, while for one taken in the last cycle before the tick or in its first
+cycle the free wins as described above. The free is one cycle
 later when another entry's QSEND or QEXPIRE issued in the first cycle of that
 tick, or when a command issues in the second. It is two cycles later for each
 lower-numbered entry that expires with it, and it waits as long as the event
