@@ -156,7 +156,7 @@ handoff: signoff-inputs
 	cp $(BUILD)/synth/recovery_engine.v $(HANDOFF)/recovery_engine_synth.v
 	cp $(foreach mode,$(REPORT_MODES),$(REPORTS)/sdc/$(mode).sdc) $(HANDOFF)/sdc/
 	for mode in $(REPORT_MODES); do rm -rf $(HANDOFF)/reports/$$mode; cp -r $(REPORTS)/$$mode $(HANDOFF)/reports/; done
-	python3 flow/manifest.py $(HANDOFF)
+	python3 flow/manifest.py $(HANDOFF) $(VIEWS)
 
 handoff-views: $(HANDOFF_VIEWS)
 

@@ -74,7 +74,7 @@ ECO1_VIEWS = views/release-1.1
 
 .PHONY: eco1-handoff eco1-views
 eco1-handoff: eco1-finish
-	$(ECO1_MAKE) handoff
+	$(ECO1_MAKE) VIEWS=$(ECO1_VIEWS) handoff
 
 eco1-views: eco1-finish
 	$(ECO1_MAKE) VIEWS=$(ECO1_VIEWS) views

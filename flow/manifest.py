@@ -32,6 +32,8 @@ for mode in MODES:
     VIEWS.append((f"reports/{mode}", f"timing reports of mode {mode} at SS, TT and FF", "flow/reports.tcl"))
 VIEWS.append(("clock_wire_length.rpt", "clock wire length by layer, trunk and leaf nets apart",
               "checks/clock_layers.tcl"))
+VIEWS.append(("reports/leakage.rpt", "leakage at SS (0.63 V, 100 C) and cells by threshold",
+              "flow/leakage.tcl"))
 
 
 def git(*args):
@@ -57,9 +59,9 @@ def digest(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: manifest.py HANDOFF_FOLDER")
-    folder = sys.argv[1]
+    if len(sys.argv) != 3:
+        sys.exit("usage: manifest.py HANDOFF_FOLDER VIEWS_FOLDER")
+    folder, committed = sys.argv[1:]
 
     # A view built from uncommitted changes cannot name its commit.
     commit = git("rev-parse", "HEAD")
@@ -81,7 +83,7 @@ def main():
         "==============================",
         "",
         f"Built from commit {commit} by make handoff, written by flow/manifest.py.",
-        "The LEF and the Liberty views are also committed in views/.",
+        f"The LEF and the Liberty views are also committed in {committed.rstrip('/')}/.",
         "",
         "The views in this folder are listed below.",
         "",

@@ -68,7 +68,7 @@ GRADE_VIEWS = views/release-1.2
 
 .PHONY: grade-handoff grade-views grade-picture
 grade-handoff: grade-synth
-	$(GRADE_MAKE) handoff
+	$(GRADE_MAKE) VIEWS=$(GRADE_VIEWS) handoff
 
 grade-views: grade-synth
 	$(GRADE_MAKE) VIEWS=$(GRADE_VIEWS) views
