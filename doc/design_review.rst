@@ -218,11 +218,11 @@ runs and checks named are those of ``signoff/recovery_engine_1ghz.toml``.
 | No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
 +======+==============================================+==========+==========================================+================================+
 | G1   | With the 850 MHz reset value kept, a tick is | serious  | The grade sets CLOCK_PERIOD_PS to 1000   | bench at 1.0 ns with the       |
-|      | 34,013,606 cycles, 34.0 ms at 1.0 GHz. After |          | in the package, so TICK_CYCLES resets to | grade's patches (reset-value   |
-|      | a core reset alone an OPEN is taken before   |          | 40,000,000, and the reference model's    | reads, timeout windows), runs  |
-|      | firmware can rewrite TICK_CYCLES, E_D_TOV    |          | reset value follows. Firmware converts   | r011 and r012                  |
-|      | then aborts after 1.70 s and R_A_TOV frees   |          | times with the 1.0 ns period.            |                                |
-|      | an entry and its ELS ID after 8.50 s.        |          |                                          |                                |
+|      | 34,013,606 cycles, 34.0 ms at 1.0 GHz. After |          | in the package, so TICK_CYCLES resets to | grade's patches: test=timeouts |
+|      | a core reset alone an OPEN is taken before   |          | 40,000,000, and the reference model's    | passes, and case 8 reads       |
+|      | firmware can rewrite TICK_CYCLES, E_D_TOV    |          | reset value follows. Firmware converts   | 0x02625A00, which the locked   |
+|      | then aborts after 1.70 s and R_A_TOV frees   |          | times with the 1.0 ns period.            | case fails (pending); runs     |
+|      | an entry and its ELS ID after 8.50 s.        |          |                                          | r011 and r012                  |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | G2   | The grade draws about 17% more current, so   | serious  | The drop-in is claimed for pins and      | power and ir checks of the     |
 |      | the block's drop rises from 0.62% to about   |          | outline only. The integration notes give | grade's sign-off, integration  |

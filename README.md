@@ -37,9 +37,18 @@ and outline to release 1.0's final DEF. Its LEF (equal to release 1.0's) and
 Liberty are committed in `views/release-1.2`. The grade's runs are recorded
 in `runs/r011_grade_1ghz.rst`.
 
-**Release 1.2 is not signed off.** Its sign-off ends in `SIGNOFF OPEN`: every
-layout, timing, power and logic check passes, and five items stand in
-`signoff/pending`, all from one fault of the locked test cases. Case 8 reads
+Release 1.2 is commit **09f80cd** (tag `release-1.2`). **It is not signed
+off.** On a clean checkout of that commit, `make signoff` built and signed
+off release 1.0 (`SIGNOFF PASS recovery_engine: 30 passed`) and release 1.1
+(`SIGNOFF PASS recovery_engine_eco1: 31 passed`), and then the grade, which
+ended in `SIGNOFF OPEN recovery_engine_1ghz (not signed off): 27 passed; open:
+bench, coverage, mutants, gatesim`. The project's own checks and the SDC
+readback passed on all three layouts. `signoff run ... --release` passed on
+releases 1.0 and 1.1 and failed on release 1.2 on the same four checks, and
+the three hand-offs were built (run r012, record `runs/r012_release_1_2.rst`).
+Every layout, timing, power and logic check of the grade passes, and five
+items stand in `signoff/pending`, all from one fault of the locked test
+cases. Case 8 reads
 TICK_CYCLES after reset and expects release 1.1's 850 MHz value (0x020701A6),
 while the grade resets it to 40,000,000 (0x02625A00), as the specification and
 review finding G1 require. The grade may change neither the cases nor the
@@ -53,36 +62,36 @@ SRAMs rest on their typical-only timing views and are estimates.
 
 | Target | Limit at 1.0 GHz | Release 1.2 | Release 1.1 (850 MHz, r010) | Run, commit | Status |
 |---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging | 1.000 ns, slack >= 0 | +41.2 ps (func SS) | +56.2 ps at 1.176 ns | r011, 80dace4 | met |
-| Setup, fresh | slack >= 0 | +91.9 ps (func_fresh SS) | +112.1 ps | r011, 80dace4 | met |
-| Scan shift, setup | 10 ns | +170.6 ps (shift SS), +221.8 ps (shift_fresh SS) | +212.8 ps, +271.5 ps | r011, 80dace4 | met |
-| Hold at FF, aged and fresh, both modes | slack >= 0 | +14.5 ps aged, +16.1 ps fresh | +14.0 ps, +15.1 ps | r011, 80dace4 | met |
-| Crossings and reset pins | 1.000 ns bound | crossings and sdc checks pass; reset bypass 196.6 ps under the bound | 1.176 ns bound | r011, 80dace4 | met |
-| Port budgets | 400, 451, 502 ps (40.0, 45.1, 50.2%) | sdc check passes in all four modes | 470, 530, 590 ps | r011, 80dace4 | met |
-| Max transition, data and clock | 70 ps, 45 ps at SS | electrical check passes at SS, TT and FF | passes | r011, 80dace4 | met |
-| Max fanout | 20 | electrical check passes | passes | r011, 80dace4 | met |
-| Clock insertion delay | 350 ps | 158 to 221 ps at SS (own check), 187.5 ps mean (sign-off) | 160 to 218 ps, 189.8 ps | r011, 80dace4 | met |
-| Clock trunk layers | M6 and M7 above the leaf level | 299.1 um M6, 311.2 um M7, none below | 279.7 um, 283.6 um | r011, 80dace4 | met |
-| SLVT share | 25% of cells | 0% (7.1% LVT, 92.9% RVT) | 0% (7.0% LVT) | r011, 80dace4 | met |
-| Outline, pins, pin order | release 1.0's | frozen check passes, LEF equal to release 1.0's | release 1.0's | r011, 80dace4 | met |
-| Die area | 16,320 to 16,326 um2 | 16,322.9 um2, 51.8% utilization | 16,322.9 um2 | r011, 80dace4 | met |
-| Routing layers | signals to M7 | routing check passes, 0 router violations | passes | r011, 80dace4 | met |
-| Static IR drop, assumed macro power 3.53 and 1.89 mW | 2% per rail | 0.73% (5.10 mV at 0.70 V), 1.27% left to the parent | 0.62% at 3.0 and 1.6 mW | r011, 80dace4 | met |
-| DRC and LVS | kit deck, no class beyond a stock block's | drc and lvs pass | pass | r011, 80dace4 | met |
-| Verdict latency | 10 cycles | 8 cycles (8.0 ns) | 8 cycles (9.4 ns) | r011, 80dace4 | met |
-| Header rate | 1 per cycle | 1.000 over 21,997 cycles | 1.000 | r011, 80dace4 | met |
-| Bench, every run at 1.0 ns | all pass | 11 of 12; test=directed fails on locked case 8 | 12 of 12 | r011, 80dace4 | pending |
-| Netlist simulation | all runs | 22 of 24; test=directed on both netlists | 24 of 24 | r011, 80dace4 | pending |
-| Coverage, mutants | 90%; 85% and 70% | not measured: a run fails | 99.6%; 93.3%, 100% | r011, 80dace4 | pending |
-| Power, workload at TT | none set | 41.33 mW, 59.0 mA at 0.70 V | 35.21 mW, 50.3 mA | r011, 80dace4 | estimate |
-| Leakage at SS, 100 C (own script) | none set | 1.367 mW (cells 0.078 mW) | 1.366 mW (0.077 mW) | r011, 80dace4 | estimate |
-| Resolved SDC read back alone | same slack within 1 ps | 27,956 figures a mode, none differ | none differ | r011, 80dace4 | met |
-| Cell count | 30,000 at most | 15,919 synthesized, 27,928 placed | 15,258 synthesized | r011, 80dace4 | met |
+| Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging | 1.000 ns, slack >= 0 | +41.2 ps (func SS) | +56.2 ps at 1.176 ns | r012, 09f80cd | met |
+| Setup, fresh | slack >= 0 | +91.9 ps (func_fresh SS) | +112.1 ps | r012, 09f80cd | met |
+| Scan shift, setup | 10 ns | +170.6 ps (shift SS), +221.8 ps (shift_fresh SS) | +212.8 ps, +271.5 ps | r012, 09f80cd | met |
+| Hold at FF, aged and fresh, both modes | slack >= 0 | +14.5 ps aged, +16.1 ps fresh | +14.0 ps, +15.1 ps | r012, 09f80cd | met |
+| Crossings and reset pins | 1.000 ns bound | crossings and sdc checks pass; reset bypass 196.6 ps under the bound | 1.176 ns bound | r012, 09f80cd | met |
+| Port budgets | 400, 451, 502 ps (40.0, 45.1, 50.2%) | sdc check passes in all four modes | 470, 530, 590 ps | r012, 09f80cd | met |
+| Max transition, data and clock | 70 ps, 45 ps at SS | electrical check passes at SS, TT and FF | passes | r012, 09f80cd | met |
+| Max fanout | 20 | electrical check passes | passes | r012, 09f80cd | met |
+| Clock insertion delay | 350 ps | 158 to 221 ps at SS (own check), 187.5 ps mean (sign-off) | 160 to 218 ps, 189.8 ps | r012, 09f80cd | met |
+| Clock trunk layers | M6 and M7 above the leaf level | 299.1 um M6, 311.2 um M7, none below | 279.7 um, 283.6 um | r012, 09f80cd | met |
+| SLVT share | 25% of cells | 0% (7.1% LVT, 92.9% RVT) | 0% (7.0% LVT) | r012, 09f80cd | met |
+| Outline, pins, pin order | release 1.0's | frozen check passes, LEF equal to release 1.0's | release 1.0's | r012, 09f80cd | met |
+| Die area | 16,320 to 16,326 um2 | 16,322.9 um2, 51.8% utilization | 16,322.9 um2 | r012, 09f80cd | met |
+| Routing layers | signals to M7 | routing check passes, 0 router violations | passes | r012, 09f80cd | met |
+| Static IR drop, assumed macro power 3.53 and 1.89 mW | 2% per rail | 0.73% (5.10 mV at 0.70 V), 1.27% left to the parent | 0.62% at 3.0 and 1.6 mW | r012, 09f80cd | met |
+| DRC and LVS | kit deck, no class beyond a stock block's | drc and lvs pass | pass | r012, 09f80cd | met |
+| Verdict latency | 10 cycles | 8 cycles (8.0 ns) | 8 cycles (9.4 ns) | r012, 09f80cd | met |
+| Header rate | 1 per cycle | 1.000 over 21,997 cycles | 1.000 | r012, 09f80cd | met |
+| Bench, every run at 1.0 ns | all pass | 11 of 12; test=directed fails on locked case 8 | 12 of 12 | r012, 09f80cd | pending |
+| Netlist simulation | all runs | 22 of 24; test=directed on both netlists | 24 of 24 | r012, 09f80cd | pending |
+| Coverage, mutants | 90%; 85% and 70% | not measured: a run fails | 99.6%; 93.3%, 100% | r012, 09f80cd | pending |
+| Power, workload at TT | none set | 41.33 mW, 59.0 mA at 0.70 V | 35.21 mW, 50.3 mA | r012, 09f80cd | estimate |
+| Leakage at SS, 100 C (own script) | none set | 1.367 mW (cells 0.078 mW) | 1.366 mW (0.077 mW) | r012, 09f80cd | estimate |
+| Resolved SDC read back alone | same slack within 1 ps | 27,956 figures a mode, none differ | none differ | r012, 09f80cd | met |
+| Cell count | 30,000 at most | 15,919 synthesized, 27,928 placed | 15,258 synthesized | r012, 09f80cd | met |
 
 The own checks all pass on the grade's layout, each self-test failing on its
-bad input. Releases 1.0 and 1.1 still build from the same checkout: rebuilt
-with the parameterized constraints and the ECO script's new guard, both final
-DEFs equal r010's byte for byte.
+bad input. Releases 1.0 and 1.1 still build and sign off from the same
+checkout: rebuilt with the parameterized constraints and the ECO script's new
+guard, both final DEFs equal r010's byte for byte (r012).
 
 ## Release 1.1
 
