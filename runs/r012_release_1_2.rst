@@ -118,9 +118,9 @@ found the committed LEF and Liberty of each release (``views/``,
 The manifests of this run say of every release that its LEF and Liberty are
 committed in ``views/``, which holds only release 1.0's, and they do not list
 the leakage report that the hand-off copies into ``reports/``. Both are
-corrected after the release (``flow/manifest.py`` takes the views folder of
-each release and lists ``reports/leakage.rpt``); the views themselves are not
-affected.
+corrected after the release in commit e2ec13b (``flow/manifest.py`` takes
+the views folder of each release and lists ``reports/leakage.rpt``); the
+views themselves are not affected.
 
 Not run here: coverage and mutants of the grade's RTL (section 2), and any
 check at a parent level.
