@@ -67,9 +67,19 @@ specification requires (review finding G1):
 
 The eleven other runs pass on the RTL, and on the synthesized and final
 netlists from three random starts and from all ones. Coverage and mutants
-need every run to pass and so were not measured for the grade. No other
-check of the grade is open, and its figures equal r011's to the digits given
+need every run to pass and so were not judged for the grade. No other check
+of the grade is open, and its figures equal r011's to the digits given
 there.
+
+For a figure, coverage and mutants of the grade's RTL were also measured
+after the release run, outside the project's configuration and not as
+sign-off: a copy of the grade's configuration and design description under
+``build/scratch``, the same in all but the run test=directed, was run with
+``--only design,bench,coverage,mutants``. Over those eleven runs at 1.0 ns
+coverage reached 99.5% of lines and 99.2% of branches, and mutants 93.3%
+(28 of 30) and 100% in control logic, with the same two survivors as release
+1.1 (``sweep_row[2]`` inverted and ``read_turn`` stuck at 0). The pending
+rows stand, since sign-off's own runs include test=directed.
 
 3. Figures
 ==========
@@ -122,5 +132,5 @@ corrected after the release in commit e2ec13b (``flow/manifest.py`` takes
 the views folder of each release and lists ``reports/leakage.rpt``); the
 views themselves are not affected.
 
-Not run here: coverage and mutants of the grade's RTL (section 2), and any
-check at a parent level.
+Not run here: sign-off's coverage and mutants of the grade (section 2 gives
+the figures measured outside it), and any check at a parent level.

@@ -54,7 +54,9 @@ while the grade resets it to 40,000,000 (0x02625A00), as the specification and
 review finding G1 require. The grade may change neither the cases nor the
 bench beyond the reference model's reset value, so bench run test=directed
 fails on the RTL and on both netlists, and coverage and mutants, which need
-every run to pass, are not measured for the grade. The other eleven runs pass.
+every run to pass, are not judged for the grade. The other eleven runs pass,
+and over them, measured outside sign-off, coverage and mutants reach release
+1.1's figures (r012).
 
 The table below gives each target of the grade against its figure, beside
 release 1.1's, with the run and commit that measured it. Paths through the
@@ -82,7 +84,7 @@ SRAMs rest on their typical-only timing views and are estimates.
 | Header rate | 1 per cycle | 1.000 over 21,997 cycles | 1.000 | r012, 09f80cd | met |
 | Bench, every run at 1.0 ns | all pass | 11 of 12; test=directed fails on locked case 8 | 12 of 12 | r012, 09f80cd | pending |
 | Netlist simulation | all runs | 22 of 24; test=directed on both netlists | 24 of 24 | r012, 09f80cd | pending |
-| Coverage, mutants | 90%; 85% and 70% | not measured: a run fails | 99.6%; 93.3%, 100% | r012, 09f80cd | pending |
+| Coverage, mutants | 90%; 85% and 70% | not judged by sign-off, since a run fails; over the other eleven runs, outside sign-off: 99.5% lines, 99.2% branches; 93.3%, 100% | 99.6%; 93.3%, 100% | r012, 09f80cd | pending |
 | Power, workload at TT | none set | 41.33 mW, 59.0 mA at 0.70 V | 35.21 mW, 50.3 mA | r012, 09f80cd | estimate |
 | Leakage at SS, 100 C (own script) | none set | 1.367 mW (cells 0.078 mW) | 1.366 mW (0.077 mW) | r012, 09f80cd | estimate |
 | Resolved SDC read back alone | same slack within 1 ps | 27,956 figures a mode, none differ | none differ | r012, 09f80cd | met |
