@@ -835,9 +835,11 @@ reason COUNT_ONLY (code 2, reason 7) drives ``verdict_code[0]`` low and
 sequence leaves the window (1,003 cycles of bench run test=window, on the RTL
 and on the final netlist). A solver on the final netlist, with the register
 values left free, also finds the two registers' inputs unequal. The attribute
-came with the ECO's gates in front of both registers. The parent must not treat the two outputs as one signal, and a
-timer that honours the attribute (laypnr times the inputs of a gate that both
-drive as switching together) must be told to ignore it.
+came with the ECO's gates in front of both registers. The parent must not
+treat the two outputs as one signal, and a timer that honours the attribute
+(the place-and-route tool's timer takes the inputs of a gate that both drive
+as switching together) must be told to ignore it. The tools' notes (tools/)
+give the writer's behaviour.
 
 
 
