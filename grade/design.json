@@ -51,13 +51,13 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/1ghz/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=directed",
+      "+test=directed +cases=build/1ghz/src/tests/cases",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=lanes",

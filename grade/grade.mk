@@ -2,7 +2,7 @@
 # grade.mk -- the 1.0 GHz speed grade: sources, layout and sign-off
 #------------------------------------------------------------------------------
 
-# The grade's RTL, bench and reference model are release 1.1's (the release's
+# The grade's RTL, bench, reference model and cases are release 1.1's (the release's
 # own with the patches of eco/), with the grade's patches of grade/ applied
 # after them, in a copy under the build folder.
 GRADE         = build/1ghz
@@ -17,12 +17,12 @@ ifndef GRADE_BUILD_RUNNING
 .PHONY: grade-sources
 grade-sources: $(GRADE_SRC)/patched.sha
 
-$(GRADE_SRC)/patched.sha: $(RTL) $(wildcard rtl/macro_models/*.sv) $(ECO1_BENCH) $(GRADE_PATCHES)
+$(GRADE_SRC)/patched.sha: $(RTL) $(wildcard rtl/macro_models/*.sv) $(ECO1_BENCH) $(wildcard tests/cases/*) $(GRADE_PATCHES)
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r rtl tb model $(GRADE_SRC)/
+	cp -r rtl tb model tests $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
-	cd $(GRADE_SRC) && find rtl tb model -type f | sort | xargs sha256sum > patched.sha
+	cd $(GRADE_SRC) && find rtl tb model tests -type f | sort | xargs sha256sum > patched.sha
 
 #------------------------------------------------------------------------------
 # Stages of the grade

@@ -1,4 +1,4 @@
-# Recovery engine, 1.0 GHz grade: sign-off of release 1.2
+# Recovery engine, 1.0 GHz grade: sign-off of releases 1.2 and 1.2.1
 
 include = ["signoff/recovery_engine_1ghz.limits.toml", "signoff/power_sources_1ghz.toml"]
 design = "grade/design.json"
