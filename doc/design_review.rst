@@ -211,18 +211,22 @@ and of the patched bench (test ba_rjt, which test=recovery also runs).
 The 1.0 GHz grade (release 1.2) builds release 1.1's function again for a
 faster clock on the same outline. Its plan was reviewed in the same way before
 the grade's patches, settings and configuration were written, above all
-against the budgets. The findings are listed below with what covers each. The
-runs and checks named are those of ``signoff/recovery_engine_1ghz.toml``.
+against the budgets. Release 1.2's sign-off then showed a finding that the
+review had missed (G4), and a review of the plan after release 1.2 added one
+on the grade's bench (L4). Both are fixed in release 1.2.1. The findings are
+listed below with what covers each. The runs and checks named are those of
+``signoff/recovery_engine_1ghz.toml``.
 
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
 +======+==============================================+==========+==========================================+================================+
 | G1   | With the 850 MHz reset value kept, a tick is | serious  | The grade sets CLOCK_PERIOD_PS to 1000   | bench at 1.0 ns with the       |
 |      | 34,013,606 cycles, 34.0 ms at 1.0 GHz. After |          | in the package, so TICK_CYCLES resets to | grade's patches: test=timeouts |
-|      | a core reset alone an OPEN is taken before   |          | 40,000,000, and the reference model's    | passes, and case 8 reads       |
-|      | firmware can rewrite TICK_CYCLES, E_D_TOV    |          | reset value follows. Firmware converts   | 0x02625A00, which the locked   |
-|      | then aborts after 1.70 s and R_A_TOV frees   |          | times with the 1.0 ns period.            | case fails (pending); runs     |
-|      | an entry and its ELS ID after 8.50 s.        |          |                                          | r011 and r012                  |
+|      | a core reset alone an OPEN is taken before   |          | 40,000,000, and the reference model's    | passes, and the grade's case 8 |
+|      | firmware can rewrite TICK_CYCLES, E_D_TOV    |          | reset value follows. The rest of the fix | reads 0x02625A00; runs r011,   |
+|      | then aborts after 1.70 s and R_A_TOV frees   |          | is the grade's copy of case 8 (G4).      | r012 and r013                  |
+|      | an entry and its ELS ID after 8.50 s.        |          | Firmware converts times with the 1.0 ns  |                                |
+|      |                                              |          | period.                                  |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | G2   | The grade draws about 17% more current, so   | serious  | The drop-in is claimed for pins and      | power and ir checks of the     |
 |      | the block's drop rises from 0.62% to about   |          | outline only. The integration notes give | grade's sign-off, integration  |
@@ -235,6 +239,23 @@ runs and checks named are those of ``signoff/recovery_engine_1ghz.toml``.
 |      | reset tree to the action word (104.6 ps)     |          | outside budget.                          |                                |
 |      | fail at 1.0 GHz and were not named; port     |          |                                          |                                |
 |      | paths lose less than 176 ps.                 |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| G4   | The fix of G1 missed a locked case. Case 8   | serious  | The grade's bench patch sets that one    | the grade's case 8 in run      |
+|      | reads TICK_CYCLES after reset and expects    |          | expected value to 02625a00 in the        | test=directed, seen failing    |
+|      | 0x020701A6, the 850 MHz value, so run        |          | grade's own copy of the cases, and the   | with the old value and passing |
+|      | test=directed failed on the RTL and both     |          | grade's bench copy reads its cases from  | with the new; bench, coverage, |
+|      | netlists (r011: BENCH ERROR ... register 11  |          | that copy (plusarg cases). The project's | mutants and netlist simulation |
+|      | reads 02625a00, case expects 020701a6), and  |          | cases stay equal to the lock.            | over all twelve runs, run r013 |
+|      | coverage and mutants were not judged         |          |                                          |                                |
+|      | (release 1.2).                               |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L4   | At 1.0 ns the 10 ns register clock is        | minor    | The grade's bench copy runs the register | the grade's bench runs with    |
+|      | exactly ten core periods and starts 0.31 ns  |          | clock at 10.03 ns, within 1% of the 10   | the 10.03 ns register clock,   |
+|      | late, so every crossing in the bench meets   |          | ns clock, so that the phases sweep. The  | run r013; case 8 of release    |
+|      | the same phase, where at 1.176 ns the phase  |          | round-up stays covered by release 1.1's  | 1.1's sign-off for the         |
+|      | moves 8 ps every two register cycles. Case   |          | case 8.                                  | round-up                       |
+|      | 8's round-up of the reset value is also      |          |                                          |                                |
+|      | exact at 1.0 ns.                             |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 The lesser points were taken into the grade as well. The integration notes

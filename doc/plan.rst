@@ -1146,6 +1146,18 @@ ceil(40 ms / period), and E_D_TOV and R_A_TOV follow from the tick as in
 section 9. A header still takes 8 cycles to its verdict, so the receive
 buffer's fixed delay follows in cycles and is 8.0 ns at 1.0 GHz.
 
+The grade is verified with release 1.1's bench in a copy of the grade's own,
+which differs in three places. The reference model's reset value of
+TICK_CYCLES is 40,000,000, and so is the value that case 8 expects after
+reset, in the grade's own copy of the cases, which the bench reads through
+the plusarg ``cases``. The register clock runs at 10.03 ns, because at
+1.0 ns a 10 ns register clock is exactly ten core periods and every crossing
+would meet one phase of the core clock. At 10.03 ns the phase moves 30 ps a
+register cycle, as it moves 8 ps every two cycles at 1.176 ns. The reset
+value is exact at 1.0 ns, so its round-up is tested at 850 MHz alone, by
+release 1.1's case 8. Release 1.2.1 is release 1.2's layout signed off with
+this bench.
+
 Both grades use LVT and RVT cells and no SLVT, within the limit of 25%. At
 850 MHz synthesis weighs the leakage of LVT against its speed. At 1.0 GHz it
 weighs no leakage and builds adders from gates, since carries that rippled
