@@ -843,8 +843,8 @@ give the writer's behaviour.
 
 
 
-16. Release 1.2, the 1.0 GHz grade
-==================================
+16. Releases 1.2 and 1.2.1, the 1.0 GHz grade
+=============================================
 
 Release 1.2 is release 1.1's function with the core clock at 1.0 GHz (the
 specification, section 22). It is a new build of the same RTL, with
@@ -854,6 +854,10 @@ the grade's sign-off holds its pins and outline to release 1.0's final DEF.
 The drop-in holds for pins and outline only. The grade draws more current,
 which section 16.4 gives, and its scan chains and timing views are its own.
 Its figures are from run r011.
+
+Release 1.2.1 is release 1.2's layout and views, signed off with the grade's
+own copy of test case 8 (run r013). Nothing that the parent sees differs
+between the two releases, and the hand-off of either serves.
 
 16.1 Clocks and port budgets
 ----------------------------

@@ -12,9 +12,10 @@ mode ``func``; hold is at the corner named. Area is standard-cell area
 without macros, taps or fill. Run r007 is the sign-off of release 1.0. Runs
 r009 and r010 are of release 1.1 (ECO 1), whose sign-off in r010 also signed
 off release 1.0 again; their figures are release 1.1's, and r010's record
-gives release 1.0's beside them. Runs r011 and r012 are of the 1.0 GHz grade
-(release 1.2), with its figures at 1.0 ns; r012 also signed off releases 1.0
-and 1.1 again, and its record gives their figures beside the grade's.
+gives release 1.0's beside them. Runs r011 to r013 are of the 1.0 GHz grade
+(releases 1.2 and 1.2.1), with its figures at 1.0 ns; r012 and r013 also
+signed off releases 1.0 and 1.1 again, and r012's record gives their figures
+beside the grade's.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -31,4 +32,5 @@ r009   e7a969f     eco1       +56.2        0         +14.0 (FF)       0         
 r010   0be0b6d     release    +56.2        0         +14.0 (FF)       0         0      3,750        r010_release_1_1.rst
 r011   80dace4     signoff    +41.2        0         +14.5 (FF)       0         0      3,747        r011_grade_1ghz.rst
 r012   09f80cd     release    +41.2        0         +14.5 (FF)       0         0      3,747        r012_release_1_2.rst
+r013   56e4db1     release    +41.2        0         +14.5 (FF)       0         0      3,747        r013_release_1_2_1.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

@@ -2,9 +2,9 @@
 .. r011_grade_1ghz.rst  First build and sign-off of the 1.0 GHz grade
 .. =============================================================================
 
-==================================================
+===================================================
 r011: first build and sign-off of the 1.0 GHz grade
-==================================================
+===================================================
 
 The 1.0 GHz grade is release 1.1's function with CLOCK_PERIOD_PS set to 1000
 (``grade/rtl.patch``) and the reference model's reset value of TICK_CYCLES set
@@ -196,8 +196,8 @@ Release    LVT             RVT              SLVT   All
 
 The grade's placed design held 4,110 LVT cells (15.5%) in CI's check of the
 same inputs, so about half of the LVT that placement had is gone after the
-clock tree, routing and ECO stages. Which repair takes it out was not
-traced.
+clock tree, routing and ECO stages. Run r013 (section 3) traces it to the
+setup repair of the clock tree stage, which sizes every cell again.
 
 The plan held LVT as the first lever and SLVT as the second. Neither was
 needed beyond what synthesis and repair chose: the grade closed with 7.1%

@@ -2,9 +2,9 @@
 .. r012_release_1_2.rst  Sign-off of release 1.2, with releases 1.0 and 1.1
 .. =============================================================================
 
-=====================================================
+========================================================
 r012: sign-off of release 1.2, with releases 1.0 and 1.1
-=====================================================
+========================================================
 
 Commit 09f80cd was cloned afresh, with an empty build folder, and built at 8
 threads. ``make signoff`` took 79 minutes (4,728 s). It rebuilt release 1.0

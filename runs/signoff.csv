@@ -15,7 +15,7 @@ recovery_engine,setup_slack_ns,0.064206
 recovery_engine,synth_cells,15188
 recovery_engine,timed_endpoints,36840
 recovery_engine,wire_length_um,223561
-recovery_engine_1ghz,bench_cycles,21997
+recovery_engine_1ghz,bench_cycles,22003
 recovery_engine_1ghz,bench_headers_per_cycle,1
 recovery_engine_1ghz,bench_verdict_latency_cycles,8
 recovery_engine_1ghz,cell_area_um2,3747.19
@@ -26,7 +26,7 @@ recovery_engine_1ghz,exceptions,16
 recovery_engine_1ghz,hold_slack_ns,0.01445
 recovery_engine_1ghz,max_delays_ns,1
 recovery_engine_1ghz,period_ns,1
-recovery_engine_1ghz,power_mw,41.3263
+recovery_engine_1ghz,power_mw,41.3226
 recovery_engine_1ghz,setup_slack_ns,0.041226
 recovery_engine_1ghz,synth_cells,15919
 recovery_engine_1ghz,timed_endpoints,36872
