@@ -42,6 +42,15 @@ if {$grade eq "1ghz"} {
     lappend dont_use FAx1_ASAP7_75t_*
     set_layout_estimate -figures {leak_price 0}
 }
+# The low-power build maps logic to LVT cells alone, whose drive at SS meets
+# the slew limit over longer wires, so that layout adds fewer repeaters. The
+# flops stay RVT for their clock power, and layout may still swap logic back
+# to RVT where slack allows.
+set variant release
+if {[info exists ::env(FLOW_VARIANT)]} { set variant $::env(FLOW_VARIANT) }
+if {$variant eq "low_power"} {
+    foreach family {A B C FA HA HB INV MAJ N O TIE X} { lappend dont_use ${family}*_ASAP7_75t_R }
+}
 set_dont_use $dont_use
 
 set_tie_cells -per_port
