@@ -28,9 +28,3 @@ proc hook_eco_repair {setup_margin hold_margin} {
 proc hook_wiring_faults {} {
     check_wiring
 }
-
-# Low-power build: ports get buffers and ties of their own only where repair
-# needs them, and repairs take out port buffers that do not pay.
-proc hook_low_power {} {
-    set_opt_config -keep_port_buffers 0
-}
