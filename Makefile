@@ -8,14 +8,16 @@ BUILD ?= build/flow
 # Core clock period in ps and the speed grade's name; a grade sets its own.
 CORE_PERIOD_PS ?= 1176
 SPEED_GRADE    ?= 850mhz
-GRADE_STAMP     = CORE_PERIOD_PS=$(CORE_PERIOD_PS) SPEED_GRADE=$(SPEED_GRADE)
+# The build's variant: release, or low_power for the low-power build
+FLOW_VARIANT   ?= release
+GRADE_STAMP     = CORE_PERIOD_PS=$(CORE_PERIOD_PS) SPEED_GRADE=$(SPEED_GRADE) FLOW_VARIANT=$(FLOW_VARIANT)
 # A speed grade copies its pins from release 1.0's floorplan DEF.
 PIN_SOURCE     ?=
 RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/flow.mk
 
-export BUILD PLATFORM_DIR THREADS CORE_PERIOD_PS SPEED_GRADE PIN_SOURCE
+export BUILD PLATFORM_DIR THREADS CORE_PERIOD_PS SPEED_GRADE FLOW_VARIANT PIN_SOURCE
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
@@ -82,7 +84,7 @@ $(eval $(call stage,floorplan,$(BUILD)/synth/recovery_engine.v,$(PIN_SOURCE)))
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/pdn/pdn.odb))
-$(eval $(call stage,cts,$(BUILD)/place/place.odb,$(TIMING)))
+$(eval $(call stage,cts,$(BUILD)/place/place.odb,$(TIMING) flow/scan_order.tcl))
 $(eval $(call stage,route,$(BUILD)/cts/cts.odb,$(TIMING)))
 $(eval $(call stage,eco,$(BUILD)/route/route.odb,$(TIMING)))
 endif
@@ -242,4 +244,5 @@ include tools/checks.mk
 include model/murphi/model.mk
 include eco/eco1.mk
 include grade/grade.mk
+include lp/lp.mk
 include ci.mk

@@ -16,6 +16,7 @@ source flow/settings.tcl
 #------------------------------------------------------------------------------
 
 set utilization_range {48.0 56.0}
+set release_die       {155.412 105.030}
 set aspect_target     1.5
 set aspect_tolerance  0.01
 set halo_um           2.0
@@ -93,9 +94,23 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $used / ($core_width * $core_height)}]
-lassign $utilization_range low high
-judge "utilization" [format "%.1f %%" $utilization] "$low to $high %" \
-    [expr {$utilization >= $low && $utilization <= $high}]
+if {$low_power} {
+    # The 52% utilization fixed the outline at RTL freeze. The low-power build
+    # keeps that outline with fewer cells, so its core and die are held to
+    # release 1.0's and its utilization is reported, not judged.
+    lassign $fixed_core width height
+    judge "core (release 1.0's)" [format "%.3f x %.3f um" $core_width $core_height] \
+        [format "%.3f x %.3f um" $width $height] \
+        [expr {abs($core_width - $width) < 0.001 && abs($core_height - $height) < 0.001}]
+    judge "die (release 1.0's)" [format "%.3f x %.3f um" [um [$die dx]] [um [$die dy]]] \
+        [format "%.3f x %.3f um" {*}$release_die] \
+        [expr {abs([um [$die dx]] - [lindex $release_die 0]) < 0.001 && abs([um [$die dy]] - [lindex $release_die 1]) < 0.001}]
+    puts [format "floorplan: %-34s %-30s %-20s %s" "utilization" [format "%.1f %%" $utilization] "not judged" "REPORTED"]
+} else {
+    lassign $utilization_range low high
+    judge "utilization" [format "%.1f %%" $utilization] "$low to $high %" \
+        [expr {$utilization >= $low && $utilization <= $high}]
+}
 
 #------------------------------------------------------------------------------
 # Macros

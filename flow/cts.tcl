@@ -34,14 +34,26 @@ read_modes
 estimate_parasitics -placement
 report_scenes $stage/tree.rpt
 
+# The low-power build reorders each chain by leaf clock buffer.
+if {$scan_reorder} { source flow/scan_order.tcl }
+
 #------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
 
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $hold_buffers]} { unset_dont_use $hold_buffers }
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_buffers]} { set_dont_use $hold_buffers }
 detailed_placement
+# The low-power build's sizes sit closer to the slew limit, which the timing
+# repair can cross; a last pass of limit repair takes that back.
+if {$low_power} {
+    estimate_parasitics -placement
+    repair_limits
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

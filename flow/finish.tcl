@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+set plain_constraints 1
 set stage $build/final
 file mkdir $stage
 

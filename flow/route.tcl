@@ -51,7 +51,12 @@ report_scenes $stage/global_route.rpt
 
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $hold_buffers]} { unset_dont_use $hold_buffers }
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_buffers]} { set_dont_use $hold_buffers }
+# The low-power build's hold buffers are RVT and its sizes sit closer to the
+# slew limit, so the limits are repaired once more behind them.
+if {$low_power} { repair_limits }
 detailed_placement
 
 # The repaired placement is routed again as a whole, since an incremental

@@ -10,6 +10,12 @@ set top      recovery_engine
 set grade 850mhz
 if {[info exists ::env(SPEED_GRADE)]} { set grade $::env(SPEED_GRADE) }
 
+# Build variant: release for releases 1.0 to 1.2.1, low_power for release
+# 1.3, which builds release 1.1's function again for less area and power.
+set variant release
+if {[info exists ::env(FLOW_VARIANT)]} { set variant $::env(FLOW_VARIANT) }
+set low_power [expr {$variant eq "low_power"}]
+
 # The layout tool's own commands stand behind hooks that the tool layer gives.
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 
@@ -52,6 +58,19 @@ set cell_gds [list \
 
 set func_sdc  constraints/func.sdc
 set dont_use  {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+# The low-power build leaves RVT logic cells out of synthesis and of every
+# repair, since LVT drive at SS meets the slew limit over longer wires and
+# layout then adds fewer repeaters. Flops, clock gates and physical cells
+# stay RVT.
+set rvt_logic [lmap family {A B C FA HA HB INV MAJ N O TIE X} { string cat $family *_ASAP7_75t_R }]
+if {$low_power} { set dont_use [concat $dont_use $rvt_logic] }
+# The low-power build also leaves out the two largest scan flops, which
+# repair took to drive long wires from a flop (362 SDFHx4 after the clock
+# tree, 0.087 um2 more each than SDFHx1); a buffer behind the flop serves the
+# wire instead.
+if {$low_power} { lappend dont_use SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_* }
+# Hold repair pads with RVT buffers, whose longer delay needs fewer cells.
+set hold_buffers [expr {$low_power ? {BUF*_ASAP7_75t_R} : {}}]
 
 #------------------------------------------------------------------------------
 # Floorplan
@@ -65,9 +84,9 @@ set aspect_ratio    1.5
 # repair buffers.
 set area_growth     1.49
 set core_margin     2.16
-# A speed grade keeps release 1.0's core, width and height in um, so that it
-# drops into the same slot; release 1.0 sizes its own.
-set fixed_core      [expr {$grade eq "850mhz" ? {} : {151.092 100.710}}]
+# A speed grade and the low-power build keep release 1.0's core, width and
+# height in um, so that they drop into the same slot; release 1.0 sizes its own.
+set fixed_core      [expr {$grade eq "850mhz" && !$low_power ? {} : {151.092 100.710}}]
 set site            asap7sc7p5t
 set row_height      0.270
 set site_width      0.054
@@ -99,6 +118,9 @@ set scan_flop       {DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_ DFFHQNx2_ASAP7_75t_ S
 set scan_chains     16
 set scan_reg_chains {15}
 set scan_max_length 500
+# Chains stitched by place after the first placement are reordered after the
+# clock tree by leaf clock buffer, in the low-power build.
+set scan_reorder    $low_power
 
 #------------------------------------------------------------------------------
 # Power grid
@@ -147,6 +169,23 @@ set clock_buffers   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx
 set clock_max_skew  30
 set setup_margin    20
 set hold_margin     15
+
+# The low-power build derives its margins from the gap between the flow's
+# timing and sign-off's on release 1.1 (run record r014). Near failing, the
+# flow read setup 2.3 to 18 ps below sign-off and hold at most 5.3 ps above
+# it, and over all endpoints setup at most 3.9 ps above it in 99 of 100.
+# Paths that start or end at a macro pin keep 20 and 15 ps, since their
+# timing rests on the macros' typical-only views.
+set macro_setup_margin 20
+set macro_hold_margin  15
+if {$low_power} {
+    set setup_margin 5
+    set hold_margin  6
+}
+# Clock uncertainty of the specification, in ps, on which the macros' paths
+# add the difference.
+set setup_uncertainty 35
+set hold_uncertainty  8
 
 #------------------------------------------------------------------------------
 # Routing

@@ -45,6 +45,35 @@ proc read_modes {} {
             define_scene $scene -mode $mode -liberty $views
         }
     }
+    if {$::low_power && ![info exists ::plain_constraints]} { macro_margins }
+}
+
+# Paths that start or end at a macro pin rest on the macros' typical-only
+# views, so in the low-power build they keep release 1.1's margins while the
+# rest get the derived ones. The difference is added to the clock
+# uncertainty of the macros' clock pins and of the registers that capture
+# macro outputs, in the repairing stages only; a script that reports timing
+# sets plain_constraints first.
+proc macro_margins {} {
+    global mode_sdc setup_margin hold_margin macro_setup_margin macro_hold_margin
+    global setup_uncertainty hold_uncertainty
+    set macros  [get_cells -hierarchical -filter "ref_name =~ fake*"]
+    set outputs [get_pins -of_objects $macros -filter "direction == output"]
+    set clocks  [get_pins -of_objects $macros -filter "name =~ *clk"]
+    set captures {}
+    foreach end [get_fanout -from $outputs -endpoints_only] {
+        set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+        if {$clock ne ""} { lappend captures $clock }
+    }
+    set setup [expr {$setup_uncertainty + $macro_setup_margin - $setup_margin}]
+    set hold  [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}]
+    foreach mode [dict keys $mode_sdc] {
+        set_mode $mode
+        set_clock_uncertainty -setup $setup [concat $clocks $captures]
+        set_clock_uncertainty -hold $hold [concat $clocks $captures]
+    }
+    set_mode [lindex [dict keys $mode_sdc] 0]
+    puts "timing: macro paths keep $macro_setup_margin ps setup and $macro_hold_margin ps hold margin at [llength $clocks] macro and [llength [lsort -unique $captures]] register clock pins"
 }
 
 # Buffers behind tie cells carry a constant, which the timer gives no slew,
