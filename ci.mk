@@ -5,13 +5,17 @@
 SIGNOFF_CONFIG ?= signoff/recovery_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco1-function ci-grade-function ci-early ci-grade
+.PHONY: ci ci-function ci-eco1-function ci-grade-function ci-lp-function ci-early ci-grade ci-lp
 
 # Function first, release 1.0's, ECO 1's and the 1.0 GHz grade's, then the
 # flow through placement, its equivalence with the RTL, the early sign-off of
 # the placed design and the floorplan targets; then the grade's flow through
-# placement with its early sign-off and floorplan targets.
-ci: ci-function ci-eco1-function ci-grade-function place equiv ci-early checks-placed check-selftest-placed ci-grade
+# placement with its early sign-off and floorplan targets, and the low-power
+# build's lock and design checks and its flow through placement with the same.
+# The low-power build's bench, model and cases are release 1.1's byte for
+# byte, which ci-eco1-function runs, so they are not run a second time.
+ci: ci-function ci-eco1-function ci-grade-function ci-lp-function place equiv ci-early checks-placed \
+    check-selftest-placed ci-grade ci-lp
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
@@ -25,6 +29,12 @@ ci-grade-function: grade-sources
 ci-grade: grade-early
 	$(GRADE_MAKE) checks-placed
 
+ci-lp-function: eco1-sources
+	signoff run $(LP_CONFIG) --only lock,design --out build/signoff/ci_lp_function
+
+ci-lp: lp-early
+	$(LP_MAKE) checks-placed
+
 ci-early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early
 
@@ -36,8 +46,9 @@ ci-early: $(BUILD)/place/place.odb
 
 # Every stage of release 1.0 to GDS, then the sign-off command, the project's
 # own checks and the readback of the resolved constraints; then ECO 1 on that
-# database, and the 1.0 GHz grade, each with its own sign-off and the same
-# checks. The checks run even
+# database, the 1.0 GHz grade and the low-power build, each with its own
+# sign-off and the same checks, and last the census of both 850 MHz layouts.
+# The checks run even
 # when a sign-off fails, so every verdict is seen.
 SIGNOFF_FLAGS ?=
 
@@ -48,4 +59,6 @@ signoff: signoff-inputs handoff
 	$(MAKE) sdc-readback-selftest || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) census || status=1; \
 	exit $$status
