@@ -263,3 +263,49 @@ give the port budgets in ps and the clock's mean arrival beside release 1.1's,
 the grade is held to one header a cycle, a macro move would change no
 obstruction of the abstract (none was made), and the verdict latency of 8
 cycles is 8.0 ns at this grade.
+
+
+4. The low-power build
+======================
+
+The low-power build (release 1.3) lays out release 1.1's function again at
+850 MHz for less standard-cell area and power, in release 1.1's slot. Its plan
+was reviewed in the same way before its settings and configuration were
+written, above all against the budgets, and the findings below were taken
+into it. The runs and checks named are those of
+``signoff/recovery_engine_lp.toml``.
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| L1   | The clock slew lever aimed at the limit      | serious  | The clock tree keeps its 10% slew margin | the census gap of r014; the    |
+|      | itself. Clock buffers sized to 45 ps at the  |          | (40.5 ps). The gap of clock pin slew     | electrical check of the build  |
+|      | clock tree estimate reach about 49 ps at SS  |          | between the flow and sign-off on release | at SS, run r016                |
+|      | after routing if the leaf nets come out 10%  |          | 1.1 reached 5.5 ps (a ratio of 1.25) on  |                                |
+|      | heavier, and the limit fails.                |          | placement estimates, over the 4.5 ps     |                                |
+|      |                                              |          | that the margin holds, so the margin is  |                                |
+|      |                                              |          | not reduced.                             |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L2   | Margins removed where timing is an estimate. | serious  | Margins are derived (5 ps setup, 6 ps    | the worst hold paths at macro  |
+|      | The S2 address and S4 result paths to the    |          | hold) only for paths between standard    | pins, aged and fresh, each at  |
+|      | macro pins keep 15 ps of hold margin over    |          | cells. Paths that start or end at a      | least 15 ps in the flow, run   |
+|      | the 8 ps uncertainty on a typical-only macro |          | macro pin keep 20 and 15 ps, as added    | r016                           |
+|      | view; derived to zero they could sign off at |          | clock uncertainty on the macro clock     |                                |
+|      | 0 ps and miss at FF in silicon.              |          | pins and the registers that capture      |                                |
+|      |                                              |          | macro outputs, in the repairing stages   |                                |
+|      |                                              |          | only.                                    |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L3   | Utilization under the 52% target at the area | minor    | 52% fixed the outline at RTL freeze. The | the floorplan check and the    |
+|      | goal: 3,375 um2 of cells and 4,084 um2 of    |          | build keeps release 1.0's core and die,  | frozen check of the build, run |
+|      | macros give 49.0% of the frozen core, so the |          | and its floorplan check holds both to    | r016                           |
+|      | floorplan check would fail or be loosened.   |          | release 1.0's and reports utilization    |                                |
+|      |                                              |          | without judging it, with that reason.    |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L5   | The scan order lever was already in the      | minor    | Each chain is reordered after the clock  | shift-path hold cells before   |
+|      | flow. Chains are stitched by place after the |          | tree by leaf clock buffer or clock gate, | and after in r015 and r016;    |
+|      | first placement, so that alone removes no    |          | then by place, keeping its flops, ports, | the scan shift check through   |
+|      | hold cell; consecutive flops on different    |          | direct feeds and synchronizer rule.      | every chain of the build, run  |
+|      | leaf buffers with 50 ps of unshared clock    |          |                                          | r016                           |
+|      | path lose about 8.7 ps at FF to the derates  |          |                                          |                                |
+|      | before the uncertainty.                      |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -1112,12 +1112,20 @@ release 1.0, and BA_RJT stays in the control class. The ports, the register
 map, the verdict latency and the other events are unchanged.
 
 
-22. Speed grades
-================
+22. Speed grades and builds
+===========================
 
-The engine is built at two speed grades from one RTL. Releases 1.0 and 1.1 run
-the core at 850 MHz, and release 1.2 is release 1.1's function at 1.0 GHz, for
-a parent that clocks its receive path at 1 GHz. The grade sets only
+The engine is built at two speed grades from one RTL, and at 850 MHz in two
+builds. Releases 1.0 and 1.1 run the core at 850 MHz. Release 1.2 is release
+1.1's function at 1.0 GHz, for a parent that clocks its receive path at 1 GHz
+(section 22.1). Release 1.3 is release 1.1's function at 850 MHz built again
+for less standard-cell area and power, and drops into release 1.1's slot
+(section 22.2).
+
+22.1 The 1.0 GHz grade
+----------------------
+
+The grade sets only
 CLOCK_PERIOD_PS in the parameter package, so that every time-based reset value
 holds its time. Its outline, pins and pin order are release 1.0's, so it fits
 the same slot. The items that differ are listed below.
@@ -1172,3 +1180,69 @@ Release     LVT                RVT                SLVT   All
 1.1         1,945 (7.0%)       25,861 (93.0%)     0      27,806
 1.2         1,930 (7.1%)       25,228 (92.9%)     0      27,158
 ==========  =================  =================  =====  =======
+
+22.2 The low-power build
+------------------------
+
+The low-power build is release 1.1's RTL, bench and cases (the locked RTL
+with ECO 1's patches) with no change, laid out again by the same stage
+scripts under the flow variable ``variant`` set to ``low_power``. Its die,
+core, pins and pin order are release 1.0's, held by the ``[frozen]`` table of
+its sign-off against release 1.0's final DEF, so the abstract is release
+1.1's and the build drops into its slot. The 52% utilization fixed the
+outline at RTL freeze. This build keeps that outline with fewer cells, so its
+floorplan check holds the core and die to release 1.0's and reports the
+utilization without judging it.
+
+Its limits are release 1.1's, with two goals, a tenth less standard-cell area
+(3,375 um2) and power (34.4 mW at TT in the workload). A census of release
+1.1's layout (run r014) counted the cells that layout adds to synthesis by
+cause. The changes below follow from it, largest cause first.
+
+==================================  ==============================  ==================================
+Cause in release 1.1 (r014)         Release 1.1                     Low-power build
+==================================  ==============================  ==================================
+repeaters of timing-driven          9,833 cells, 810 um2, 1.73 mW   logic mapped and repaired in LVT
+placement, for slew and load                                        cells only, whose drive at SS
+                                                                    meets the 70 ps slew limit over
+                                                                    longer wires; flops stay RVT
+flops sized up to drive wires       420 SDFHx2, 51 SDFHx4           SDFHx3 and SDFHx4 left out; a
+                                                                    buffer behind the flop drives
+hold cells                          989 cells, 79 um2, at 15 ps     6 ps margin on paths between
+                                    margin; 672 keep over 20 ps     standard cells, 15 ps on macro
+                                                                    paths, RVT buffers
+scan shift hold cells               466                             chains reordered by leaf clock
+                                                                    buffer after the clock tree
+setup margin                        20 ps                           5 ps between standard cells,
+                                                                    20 ps on macro paths
+port buffers                        449 cells, 36.5 um2             kept, since sign-off requires a
+                                                                    buffer between a port and logic
+clock tree slew margin              10% (40.5 ps)                   10% (40.5 ps), kept
+==================================  ==============================  ==================================
+
+The margins are derived from the gap between the flow's timing and sign-off's
+at the same endpoints of release 1.1 (r014). At endpoints near failing in
+sign-off, the flow's setup slack lies 2.3 to 18.7 ps below sign-off's on
+placement estimates and 4.3 to 9.2 ps below on its own extraction, and over
+all endpoints between standard cells it lies above sign-off's by at most
+3.9 ps in 99 of 100, so 5 ps of setup margin covers the flow's optimism. At
+endpoints between standard cells near failing, the flow's hold slack lies at
+most 5.3 ps above sign-off's, on every model and at both ages, so the hold
+margin is 6 ps. A path
+that starts or ends at a macro pin keeps 20 ps of setup and 15 ps of hold
+margin, because its timing rests on the macros' typical-only views. The
+flow adds the difference to the clock uncertainty of the macros' clock pins
+and of the registers that capture macro outputs, in its repairing stages
+only. The clock tree keeps its 10% slew margin, because the flow's placement
+estimate of a clock pin's slew lay up to 5.5 ps (a ratio of 1.25) under
+sign-off's, more than the 4.5 ps that the margin holds.
+
+Synthesis maps logic to LVT cells alone, and every repair of layout chooses
+among them, while flops, clock gates and the wrappers' named cells stay RVT.
+LVT is free under the specification and SLVT stays at none. The cost is
+leakage, which the integration notes give at SS beside release 1.1's. The
+chains, stitched by place after the first placement as in release 1.0, are
+reordered after the clock tree so that the flops of one leaf clock buffer or
+clock gate follow each other. A flop that feeds the next one directly (a
+synchronizer's first stage or a pipeline step) stays ahead of it, and no
+chain ends on a synchronizer's first stage.
