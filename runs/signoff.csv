@@ -47,3 +47,19 @@ recovery_engine_eco1,setup_slack_ns,0.056209
 recovery_engine_eco1,synth_cells,15258
 recovery_engine_eco1,timed_endpoints,36872
 recovery_engine_eco1,wire_length_um,224025
+recovery_engine_lp,bench_cycles,21905
+recovery_engine_lp,bench_headers_per_cycle,1
+recovery_engine_lp,bench_verdict_latency_cycles,8
+recovery_engine_lp,cell_area_um2,3601.55
+recovery_engine_lp,core_area_um2,15216.5
+recovery_engine_lp,die_area_um2,16322.9
+recovery_engine_lp,excepted_endpoints,5068
+recovery_engine_lp,exceptions,16
+recovery_engine_lp,hold_slack_ns,0.007026
+recovery_engine_lp,max_delays_ns,1.176
+recovery_engine_lp,period_ns,1.176
+recovery_engine_lp,power_mw,35.1421
+recovery_engine_lp,setup_slack_ns,0.067966
+recovery_engine_lp,synth_cells,15327
+recovery_engine_lp,timed_endpoints,36872
+recovery_engine_lp,wire_length_um,230562
