@@ -18,7 +18,8 @@ action port for the transmit frame builder, and firmware works through a
 a ten-year grade at 100 C junction and full duty (section 7).
 
 These notes describe release 1.0, commit b3929d5, and section 15 gives what
-release 1.1 (ECO 1) changes for integration. Release 1.0's release run r007
+release 1.1 (ECO 1) changes for integration. Section 16 gives the 1.0 GHz
+grade and section 17 the low-power build of release 1.3. Release 1.0's release run r007
 built that commit from a clean checkout and gave SIGNOFF PASS with 30 checks
 passed, both in the whole run and at the release bars, and the project's own
 checks passed on the same layout. The RTL is frozen at commit 9033fae. The
@@ -1010,3 +1011,101 @@ output of the last flop of chain 13, the verdict's buffer tag bit 9, and
 from separate header inputs, and ``reg_rdata[1]`` is bit 1 of the last
 register read, so both attributes are wrong in the same way and must be
 ignored.
+
+17. Release 1.3, the low-power build
+====================================
+
+Release 1.3 is release 1.1's function, RTL and bench unchanged, built again
+at 850 MHz for less standard-cell area and power (the specification, section
+22.2). It drops into release 1.1's slot: the die, pins, pin order and
+abstract LEF are release 1.0's, and the build's sign-off holds ports, pins,
+pin order and outline to release 1.0's final DEF. Firmware, resets, clocks,
+port budgets and the verdict latency are those of release 1.1. Its scan
+chains and timing views are its own. Its figures are from run r016. Release
+1.3 is not signed off, because its two goals of area and power are missed
+(section 17.4).
+
+17.1 Timing by port
+-------------------
+
+The slack of each port group is listed below in ps, from the flow's reports
+of run r016, with setup at SS and hold at FF under the aged derates, beside
+release 1.1's from the same run. The clock's mean arrival at the core
+registers is 190.0 ps at SS aged and 112.7 ps at FF, against 189.8 and
+113.0 ps in release 1.1.
+
+==========================  ==========  ==========  ==========  ==========
+Port group                  1.3 setup   1.3 hold    1.1 setup   1.1 hold
+==========================  ==========  ==========  ==========  ==========
+headers in                  345.4       16.8        317.5       14.8
+commands in                 312.2       21.0        283.3       15.6
+``cmd_ready`` out           447.3       53.6        442.5       52.5
+verdicts out                362.3       47.7        342.6       51.6
+actions out                 362.6       54.1        232.1       56.1
+``action_ready`` in         75.5        32.8        74.1        23.3
+events out                  402.9       49.4        357.6       52.9
+``event_ready`` in          113.9       21.0        66.7        23.3
+register port in            5,605.1     7.6         5,541.9     17.2
+register port out           5,783.0     52.3        5,748.6     46.8
+scan in                     408.9       12.3        324.8       15.4
+scan out                    412.9       43.8        290.4       57.8
+reset pins                  1,064.5     none        1,057.2     none
+==========================  ==========  ==========  ==========  ==========
+
+17.2 Power, current, leakage and IR-drop share
+----------------------------------------------
+
+The figures of both releases are listed below from the sign-offs of run r016,
+with the leakage at SS from ``flow/leakage.tcl``. Every figure rests on the
+typical-only macro views and the assumed macro power, so each is an
+estimate.
+
+==================================  ============  ============
+Figure                              Release 1.1   Release 1.3
+==================================  ============  ============
+power at TT, workload               35.21 mW      35.14 mW
+macros, assumed power included      27.41 mW      27.41 mW
+standard cells                      7.80 mW       7.73 mW
+supply current at 0.70 V            50.3 mA       50.2 mA
+leakage at TT (sign-off)            1.30 mW       1.31 mW
+leakage at SS, 100 C                1.366 mW      1.502 mW
+  standard cells                    0.077 mW      0.213 mW
+  macros (typical-only views)       1.289 mW      1.289 mW
+IR drop, VDD                        0.62%         0.62%
+IR drop, VSS                        0.62%         0.62%
+parent's share, VDD                 1.38%         1.38%
+==================================  ============  ============
+
+The block's own drop is 4.36 mV (0.623%) on VDD at bitmap bank 2 and 4.35 mV
+(0.622%) on VSS at the event queue, so a parent grid sized for release 1.1
+serves release 1.3 with the same bump array. The leakage at SS is higher,
+because 81.7% of the standard cells are LVT against 7.5% in release 1.1.
+
+17.3 Scan chains
+----------------
+
+The build's chains are stitched by location and reordered after the clock
+tree by leaf clock buffer, so their order differs from release 1.1's. They
+are listed below from ``build/lp/flow/cts/scan_chains.txt``.
+
+=========  ==============  =========  ===========  ===============
+Chains     Port bits       Clock      Flops        ``scan_out``
+=========  ==============  =========  ===========  ===============
+0 to 13    0 to 13         core_clk   256 each     true
+14         14              core_clk   243          inverted
+15         15              reg_clk    76           true
+=========  ==============  =========  ===========  ===============
+
+The parent's test patterns must be those of release 1.3's chain list. The
+scan shift check passed through all 16 chains (run r016).
+
+17.4 Views and open goals
+-------------------------
+
+``make lp-handoff`` builds the hand-off in ``build/lp/flow/handoff`` with its
+manifest, as section 13 describes. Its LEF and Liberty views are committed in
+``views/release-1.3``, and the build's sign-off holds them equal to the
+views just built; the view check passed on every view. The build has
+3,601.6 um2 of standard cells against the goal of 3,375 um2 and draws
+35.14 mW against 34.4 mW, and both goals stand open in the pending list.
+Every limit of release 1.1 is met.

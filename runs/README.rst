@@ -15,7 +15,10 @@ off release 1.0 again; their figures are release 1.1's, and r010's record
 gives release 1.0's beside them. Runs r011 to r013 are of the 1.0 GHz grade
 (releases 1.2 and 1.2.1), with its figures at 1.0 ns; r012 and r013 also
 signed off releases 1.0 and 1.1 again, and r012's record gives their figures
-beside the grade's.
+beside the grade's. Run r014 is the census of release 1.1's layout, with its
+figures, r015 the attempts at the low-power build's goals (figures of the
+build that release 1.3 takes), and r016 the sign-off of release 1.3, the
+low-power build, with releases 1.0 to 1.2.1 again.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -33,4 +36,7 @@ r010   0be0b6d     release    +56.2        0         +14.0 (FF)       0         
 r011   80dace4     signoff    +41.2        0         +14.5 (FF)       0         0      3,747        r011_grade_1ghz.rst
 r012   09f80cd     release    +41.2        0         +14.5 (FF)       0         0      3,747        r012_release_1_2.rst
 r013   56e4db1     release    +41.2        0         +14.5 (FF)       0         0      3,747        r013_release_1_2_1.rst
+r014   b1577cb     census     +56.2        0         +14.0 (FF)       0         0      3,750        r014_census.rst
+r015   43e0ad6     signoff    +68.0        0         +7.0 (FF)        0         0      3,602        r015_low_power_attempts.rst
+r016   62f4f27     release    +68.0        0         +7.0 (FF)        0         0      3,602        r016_release_1_3.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
