@@ -25,3 +25,6 @@ check-tools:
 	@missing=""; \
 	for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "required tools not found:$$missing"; exit 1; fi
+
+# A metal-only change: its new logic mapped onto the spare masters alone
+SPARE_SYNTHESIZE = gatesyn tools/spare_synth.tcl
