@@ -245,4 +245,5 @@ include model/murphi/model.mk
 include eco/eco1.mk
 include grade/grade.mk
 include lp/lp.mk
+include spare/spare.mk
 include ci.mk

@@ -94,10 +94,11 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $used / ($core_width * $core_height)}]
-if {$low_power} {
+if {$low_power || $spare_base} {
     # The 52% utilization fixed the outline at RTL freeze. The low-power build
-    # keeps that outline with fewer cells, so its core and die are held to
-    # release 1.0's and its utilization is reported, not judged.
+    # and the spare base keep that outline with other cells, so their core and
+    # die are held to release 1.0's and their utilization is reported, not
+    # judged.
     lassign $fixed_core width height
     judge "core (release 1.0's)" [format "%.3f x %.3f um" $core_width $core_height] \
         [format "%.3f x %.3f um" $width $height] \

@@ -30,6 +30,10 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# The base of release 1.4 places and fixes its spare cells here, ahead of the
+# stitch, so that the spare flops join the chains.
+if {$spare_base} { source flow/spares.tcl }
+
 #------------------------------------------------------------------------------
 # Scan chains
 #------------------------------------------------------------------------------

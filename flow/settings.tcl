@@ -11,10 +11,14 @@ set grade 850mhz
 if {[info exists ::env(SPEED_GRADE)]} { set grade $::env(SPEED_GRADE) }
 
 # Build variant: release for releases 1.0 to 1.2.1, low_power for release
-# 1.3, which builds release 1.1's function again for less area and power.
+# 1.3, which builds release 1.1's function again for less area and power, and
+# spare for the base of release 1.4.
 set variant release
 if {[info exists ::env(FLOW_VARIANT)]} { set variant $::env(FLOW_VARIANT) }
 set low_power [expr {$variant eq "low_power"}]
+# The spare variant builds release 1.1's function again with release 1.1's
+# settings and adds spare cells, as the base of release 1.4.
+set spare_base [expr {$variant eq "spare"}]
 
 # The layout tool's own commands stand behind hooks that the tool layer gives.
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
@@ -84,9 +88,9 @@ set aspect_ratio    1.5
 # repair buffers.
 set area_growth     1.49
 set core_margin     2.16
-# A speed grade and the low-power build keep release 1.0's core, width and
+# A speed grade and the later builds keep release 1.0's core, width and
 # height in um, so that they drop into the same slot; release 1.0 sizes its own.
-set fixed_core      [expr {$grade eq "850mhz" && !$low_power ? {} : {151.092 100.710}}]
+set fixed_core      [expr {$grade eq "850mhz" && $variant eq "release" ? {} : {151.092 100.710}}]
 set site            asap7sc7p5t
 set row_height      0.270
 set site_width      0.054
@@ -121,6 +125,25 @@ set scan_max_length 500
 # Chains stitched by place after the first placement are reordered after the
 # clock tree by leaf clock buffer, in the low-power build.
 set scan_reorder    $low_power
+
+#------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# Islands of gates and flops on a square grid, each standard-cell site within
+# the radius of an island, and a checkered grid of small buffers, each site
+# within the buffer radius of one. The derivation is in the specification.
+set spare_island_radius 25.0
+set spare_island_pitch  25.2
+set spare_island_width  2.6
+set spare_island_mix    {SDFHx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+                         AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1
+                         BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1}
+set spare_buffer        BUFx2_ASAP7_75t_R
+set spare_buffer_radius 8.0
+set spare_buffer_pitch  7.0
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_tie_loads     13
 
 #------------------------------------------------------------------------------
 # Power grid
