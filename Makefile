@@ -246,4 +246,5 @@ include eco/eco1.mk
 include grade/grade.mk
 include lp/lp.mk
 include spare/spare.mk
+include eco/eco2/eco2.mk
 include ci.mk

@@ -33,10 +33,11 @@ scan and test      ``scan_``,              north  both      scan shift
 grade, and ``reg_clk`` at 100 MHz. The two are asynchronous. Both run at
 100 MHz in scan shift.
 
-This specification covers releases 1.1 and 1.2. Release 1.1 is release 1.0
-with ECO 1, and release 1.2 is release 1.1 at the 1.0 GHz grade. The
-differences are listed in the *Recovery engine specification*, sections 21
-and 22. At the 1.0 GHz grade every figure given in cycles holds as it is, so
+This specification covers releases 1.1 to 1.4. Release 1.1 is release 1.0
+with ECO 1, release 1.2 is release 1.1 at the 1.0 GHz grade, release 1.3 is
+release 1.1 built again for less area and power, and release 1.4 is release
+1.1 with ECO 2 (CONTROL[1], duplicate events off). The differences are listed
+in the *Recovery engine specification*, sections 21 to 23. At the 1.0 GHz grade every figure given in cycles holds as it is, so
 the verdict latency of 8 cycles is 8.0 ns, and TICK_CYCLES resets to
 40,000,000. Times convert to cycles with the grade's core period.
 
@@ -247,6 +248,10 @@ than once, and it does not change the entry. BA_ACC_RECEIVED and
 BA_RJT_RECEIVED carry the port and local ID of the aborted exchange, while
 REC_REPLY_RECEIVED carries the reserved ELS ID, which names only the entry.
 
+DUPLICATE_FRAME is raised only while CONTROL[1] is 0 (section 7.2), so that a
+flood of duplicate frames need not push BA_ACC_RECEIVED out of the event
+staging while firmware reads events slowly.
+
 Events leave in the order in which they were raised, except that the order of
 two events raised in one cycle is free (section 9.3). EXCHANGE_IDLE is raised
 once for each quiet period of an exchange, and again only after a data-like
@@ -284,10 +289,13 @@ The registers are listed below. Addresses are word addresses.
 =====  ================  ======  ======  ============  ===========================================
 Addr   Name              Domain  Access  Reset         Meaning
 =====  ================  ======  ======  ============  ===========================================
-0x00   ID                reg     RO      0x52450100    block identifier and version
+0x00   ID                reg     RO      0x52450101    block identifier and version, [7:0] metal
+                                         (before 1.4:  revision
+                                         0x52450100)
 0x01   STATUS            reg     RO      from core     [0] core not ready (in reset or sweeping),
                                                        synchronized to reg_clk
-0x10   CONTROL           core    RW      0x00000001    [0] scanner enable
+0x10   CONTROL           core    RW      0x00000001    [0] scanner enable, [1] duplicate events
+                                                       off (release 1.4)
 0x11   TICK_CYCLES       core    RW      34,013,606    [26:0] core cycles per tick, values below
                                          (1.0 GHz:     1,024 act as 1,024
                                          40,000,000)
@@ -310,6 +318,14 @@ Addr   Name              Domain  Access  Reset         Meaning
 The counters are 32 bits wide and wrap, except EVENTS_LOST, which saturates.
 EVENTS plus EVENTS_LOST counts every event raised. The core registers reset
 with the core, and the register domain holds no configuration.
+
+CONTROL[1] (duplicate events off) resets to 0 with the core and keeps its
+value through a register-domain reset. While it is 1, a header judged DROP
+DUPLICATE raises no DUPLICATE_FRAME event. The header's verdict, its reason
+and the DROPPED count are unchanged. Since no event is raised, the header
+takes no staging entry and counts in neither EVENTS nor EVENTS_LOST. A write
+to CONTROL sets both bits, so firmware changes one bit by a read, modify and
+write. Before release 1.4, CONTROL[1] reads 0 and a write to it is ignored.
 
 
 8. Resets at the ports
@@ -481,3 +497,14 @@ the write is acknowledged. The tick in progress when TICK_CYCLES is written may
 end after the old or the new count, or at once, and the ticks after it have the
 new length. Clearing CONTROL[0] stops the scanner after the scans already
 issued.
+
+A write to CONTROL takes effect at the core clock edge at which the core
+acknowledges the access. CONTROL[1] is read in a header's cycle 5, counted
+from the cycle in which ``hdr_valid`` is sampled as cycle 0 (the S5 cycle of
+the pipeline). A header whose cycle 5 starts at or after that edge is judged
+with the new value, and one whose cycle 5 starts before it with the old value.
+Seen from the ports, every header whose cycle 5 starts after the ``reg_clk``
+edge at which ``reg_ack`` is high takes the new value, and no header whose
+cycle 5 starts before the ``reg_clk`` edge at which the request is first seen
+does. A header in between may take either value. Only whether its
+DUPLICATE_FRAME is raised depends on it.

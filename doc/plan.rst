@@ -554,7 +554,8 @@ EXCHANGE_IDLE        event     SCAN           R_A_TOV expired on an idle exchang
 RECOVERY_DONE        event     QEXPIRE        a qualifier entry is freed
 BA_ACC_RECEIVED      event     header lane    rule 3, BA_ACC on an entry in ABTS_SENT
 REC_REPLY_RECEIVED   event     header lane    rule 2, reply on an entry in REC_SENT
-DUPLICATE_FRAME      event     header lane    duplicate or frame before base
+DUPLICATE_FRAME      event     header lane    duplicate or frame before base, while
+                                                CONTROL[1] is 0
 SEQUENCE_ABANDONED   event     header lane    new sequence while the old one had a gap
 WINDOW_FALLBACK      event     header lane    a frame beyond the window
 BA_RJT_RECEIVED      event     header lane    rule 3, BA_RJT on an entry in ABTS_SENT
@@ -603,7 +604,13 @@ staging entry            verdict is unaffected.
 
 The event staging fills when the event queue is full and ``event_ready`` stays
 low, so a stalled firmware reader first loses header-lane events and then
-stops the scanner.
+stops the scanner. A remote port that sends a sequence again, or a fabric that
+duplicates frames, raises up to one DUPLICATE_FRAME a cycle and can fill the
+staging on its own. Firmware then sets CONTROL[1] (duplicate events off), and
+a header judged DROP DUPLICATE raises no event, takes no staging entry and is
+counted in neither EVENTS nor EVENTS_LOST. Its verdict, its reason and the
+DROPPED count do not change. The bit is read in S5 on register outputs (section
+23.2).
 
 
 12. Resets
@@ -651,8 +658,9 @@ and each register is specified in the interface specification.
 Addresses      Domain           Contents
 =============  ===============  ======================================================
 0x00 to 0x01   register         identifier and status
-0x10 to 0x16   core             configuration (scanner enable, tick, E_D_TOV, R_A_TOV,
-                                ELS_ID_BASE) and status (tick, qualifier entries)
+0x10 to 0x16   core             configuration (scanner enable, duplicate events off, tick,
+                                E_D_TOV, R_A_TOV, ELS_ID_BASE) and status (tick, qualifier
+                                entries)
 0x20 to 0x27   core             32-bit counters
 others         register         read 0, writes ignored
 =============  ===============  ======================================================
@@ -991,25 +999,33 @@ is freed, is delivered as not tracked (run messages_eco1_close_on_reject).
 listed below with the figures measured with rumur 2025.02.02. The runs whose
 result is a counterexample remove one rule, and each must fail on its named
 check, while the others must report no error and no deadlock. The release 1.1
-runs start from the patched copy. The whole target took about 4.5 minutes in
-release 1.0 and 7 minutes with the release 1.1 runs.
+runs start from the patched copy. The release 1.4 runs start from that copy
+patched again for ECO 2, which adds the event staging, DUPLICATE_FRAME and
+CONTROL[1], and firmware that closes an aborted exchange only after reading
+its BA_ACC_RECEIVED. They hold one qualifier entry, because two gave
+14,629,643 states in 681 s. The whole target took about 4.5 minutes in release
+1.0, 7 minutes with the release 1.1 runs and 8.6 minutes with the release 1.4
+runs.
 
-=============================  =========================================  ==========  ======  =====================
-Run                            Change                                     States      Time    Result
-=============================  =========================================  ==========  ======  =====================
-messages                       none                                       1,915,813   75 s    no error, no deadlock
-messages_one_entry             one qualifier entry                          294,690    9 s    no error, no deadlock
-pipeline                       none                                       1,259,736   108 s   no error, no deadlock
-messages_frame_bound           R_A_TOV counted per frame                      1,186    0 s    counterexample
-pipeline_adjacent              second lane kept off the header's bank in     29,718    0 s    counterexample
-                               its S2 cycle only
-pipeline_write_s6              register between the S4 result and the       515,547   11 s    counterexample
-                               write pins
-messages_eco1                  release 1.1, none                          3,426,960   149 s   no error, no deadlock
-messages_eco1_one_entry        release 1.1, one qualifier entry             400,938   13 s    no error, no deadlock
-messages_eco1_close_on_reject  release 1.1, CLOSE permitted after             1,409    0 s    counterexample
-                               BA_RJT_RECEIVED
-=============================  =========================================  ==========  ======  =====================
+==============================  =========================================  ==========  ======  =====================
+Run                             Change                                     States      Time    Result
+==============================  =========================================  ==========  ======  =====================
+messages                        none                                       1,915,813   75 s    no error, no deadlock
+messages_one_entry              one qualifier entry                          294,690    9 s    no error, no deadlock
+pipeline                        none                                       1,259,736   108 s   no error, no deadlock
+messages_frame_bound            R_A_TOV counted per frame                      1,186    0 s    counterexample
+pipeline_adjacent               second lane kept off the header's bank in     29,718    0 s    counterexample
+                                its S2 cycle only
+pipeline_write_s6               register between the S4 result and the       515,547   11 s    counterexample
+                                write pins
+messages_eco1                   release 1.1, none                          3,426,960   149 s   no error, no deadlock
+messages_eco1_one_entry         release 1.1, one qualifier entry             400,938   13 s    no error, no deadlock
+messages_eco1_close_on_reject   release 1.1, CLOSE permitted after             1,409    0 s    counterexample
+                                BA_RJT_RECEIVED
+messages_eco2_one_entry         release 1.4, one qualifier entry           1,118,112   40 s    no error, no deadlock
+messages_eco2_duplicate_events  release 1.4, one qualifier entry,             10,847    0 s    counterexample
+                                CONTROL[1] at 0
+==============================  =========================================  ==========  ======  =====================
 
 A failing run counts the states up to its counterexample, which with two
 threads can differ from run to run.
@@ -1246,3 +1262,174 @@ reordered after the clock tree so that the flops of one leaf clock buffer or
 clock gate follow each other. A flop that feeds the next one directly (a
 synchronizer's first stage or a pipeline step) stays ahead of it, and no
 chain ends on a synchronizer's first stage.
+
+
+23. Release 1.4
+===============
+
+Release 1.4 is release 1.1's function with ECO 2, built on a base that carries
+spare cells, so that a change found after the base layers are fixed needs new
+metal and via masks only. The base (section 23.1) is release 1.1's function
+laid out again from synthesis with release 1.1's flow settings and spare
+cells. ECO 2 (section 23.2) is made on the base's final database in metal and
+vias only. Release 1.4 drops into release 1.1's slot, with the same die, core,
+pins and pin order, and with CONTROL[1] at 0 it behaves as release 1.1 but
+for the ID and the read-back of CONTROL[1].
+
+23.1 The spare-cell base
+------------------------
+
+The base is release 1.1's RTL, bench and cases (the locked RTL with ECO 1's
+patches) synthesized again and laid out by the same stage scripts under the
+flow variable ``variant`` set to ``spare``, with release 1.1's margins and
+settings. Its die, core, pins and pin order are release 1.0's, held by the
+``[frozen]`` table of its sign-off against release 1.0's final DEF, so its
+utilization is reported and not judged. Spare cells are placed after global
+placement, ahead of the scan stitch, on legal sites, and fixed before any
+later placement or repair round.
+
+A metal-only change cannot move a new cell beside the net that it taps, so
+the reach of both grids is set by the slew of a tap at SS. The figures below
+are from the kit's SS Liberty at an input slew of 10 ps.
+
+==========================  =====================  ==============================================
+Driver                      Load at 70 ps (rise)   Use
+==========================  =====================  ==============================================
+SDFHx1 QN                   3.7 fF                 a flop of the smallest drive, the weakest
+                                                   driver that a change taps
+NOR2x1, AO21x1              4.5 fF                 the islands' gates of the smallest drive
+AND2x2                      8.9 fF                 the islands' gates of drive 2
+BUFx2                       9.2 fF                 the spare buffers of the grid and the islands
+BUFx4                       17.1 fF                the islands' strong buffers
+==========================  =====================  ==============================================
+
+M2 adds about 0.184 fF a um (4.6 fF over 25 um). A flop of the smallest drive
+already carries about 2 fF of its own loads and scan link, which leaves about
+1.7 fF, that is a stub of about 6 um and one buffer input. Every standard cell
+therefore lies within 8 um of a spare buffer, and a tap of a weak driver goes
+through the spare buffer nearest to the driver. A buffer of drive 2 or a gate
+of drive 2 reaches 25 um of M2 with 4.6 fF left for pins, so every standard
+cell lies within 25 um of an island, and a gate of the smallest drive drives a
+spare buffer beside it. In r009 a 30 um tap on a flop's QN reached 151 ps,
+which these radii rule out.
+
+The island mix is derived from the two changes of this design. ECO 1 needed 4
+scan flops, 13 gates, 12 repeaters and 4 hold cells (run r009), and ECO 2's
+new logic maps to 1 flop and 14 gates: 4 AND2, 3 AO21, 2 INV, 2 NOR2, 1
+NAND2, 1 OA21 and 1 OR2 (section 23.2). A change sits in one region of the
+floorplan and reaches the three or four islands around it, so each island
+holds about a third of such a change in each master, from masters that the
+flow already uses. The islands' inputs are tied low, 13 to a tie cell, under
+the fanout limit of 20. The mix of one island is listed below.
+
+==============  =====  ===========  ===========================================
+Master          Count  Area (um2)   Purpose
+==============  =====  ===========  ===========================================
+SDFHx1          2      0.729        new registers, already clocked and scanned
+INVx1           2      0.087        inversions
+NAND2x1         2      0.175        logic
+NOR2x1          2      0.175        logic
+AND2x2          2      0.175        logic of drive 2
+OR2x2           1      0.087        logic of drive 2
+AO21x1          1      0.087        a term into a next state
+OA21x2          1      0.102        a term into a next state
+BUFx2           1      0.073        repeater
+BUFx4           1      0.102        repeater for long nets
+TIELOx1         2      0.087        ties of the 26 spare inputs
+==============  =====  ===========  ===========================================
+
+The islands lie on a square grid of 25.2 um pitch, six by four over the core,
+and where a grid point has no row (on a macro, its halo or a bank channel) it
+is left out and an island is added at the standard-cell site farthest from
+every island until each site lies within 25 um of one. The spare buffers lie
+on a checkered grid of 7.0 um pitch, whose Manhattan reach equals the pitch,
+each with its own tie cell, and buffers are added in the same way until each
+site lies within 8 um of a spare buffer. The spare flops' clock pins join the
+core clock when they are placed, their D pins are tied low, and the scan
+stitch takes them into the chains like every other flop, so that a flop used
+by a change is already scanned. The combinational spares drive nothing and
+are ``dont_touch``, and each spare is named by its island or grid point and
+its master (``spare_i07_NAND2x1_1``, ``spare_b042_BUFx2``).
+
+The figures of the base's run (r017) are listed below.
+
+============================================  ==============================
+Figure                                        Value
+============================================  ==============================
+islands                                       19
+spare cells                                   569 (38 flops, 209 gates,
+                                              161 buffers, 123 of them on
+                                              the grid, 161 ties)
+spare area                                    50.08 um2, 1.32% of the
+                                              standard-cell area
+farthest standard cell from an island         23.1 um
+farthest standard cell from a spare buffer    7.0 um
+tie loads                                     1 to 13
+scan chains                                   15 core chains of 253 to 258
+                                              flops, one register chain of 76
+============================================  ==============================
+
+23.2 ECO 2, duplicate events off
+--------------------------------
+
+ECO 2 adds CONTROL[1], duplicate events off (section 11.3 and the interface
+specification, section 7.2). The differences from release 1.1 are listed
+below.
+
+==================================  ==============================  ==================================  ===============================
+Item                                Release 1.1                     Release 1.4                         Specified in
+==================================  ==============================  ==================================  ===============================
+CONTROL[1]                          reads 0, writes ignored         duplicate events off, RW, reset 0   the interface specification,
+                                                                    with the core                       section 7.2
+DUPLICATE_FRAME                     raised for every DROP           raised only while CONTROL[1] is 0   section 11.3
+                                    DUPLICATE
+ID                                  0x52450100                      0x52450101, [7:0] counts metal      the interface specification,
+                                                                    revisions                           section 7.2
+first header that a CONTROL write   not stated                      the header whose cycle 5 starts at  the interface specification,
+affects                                                             or after the write's core edge      section 9.8
+firmware rules                      read EVENTS_LOST after a flood  set CONTROL[1] by read, modify      *Recovery engine integration
+                                                                    and write                           notes*, section 8
+==================================  ==============================  ==================================  ===============================
+
+The bit is a core register, so it resets with the core and keeps its value
+through a register-domain reset. It is read in S5, on register outputs only.
+The header lane registers its event push and event word at the end of S4,
+and in S5 the push is taken back when CONTROL[1] is 1 and the registered event
+type is DUPLICATE_FRAME, ahead of both the staging's acceptance and the lost
+count. S4 holds release 1.1's worst path (``verdict_reason[2]``, 56.2 ps of
+setup slack at SS aged), and gates there would miss setup with no repair
+allowed in metal only. The read-back of CONTROL[1] joins the core read data,
+and the ID's bit 0 the register-domain read data.
+
+The change is written as a few new terms on existing nets. The next state of
+each changed register is its release 1.1 next state combined with new logic
+whose inputs are register outputs and existing nets, so that only that logic
+is mapped to spare cells. The existing nets are those that already select
+scanner_enable's next state (the CONTROL write, its complement and the core
+reset) and a core read data bit's (the core read enable), and the two halves
+of the address decode of CONTROL, each found by query from the register whose
+next state it selects. The new logic is one flop and the 14 gates listed
+below.
+
+=================================  ==============================================  =====
+Register                           New term                                        Gates
+=================================  ==============================================  =====
+CONTROL[1] (new, a spare flop)     loaded from the held write data's bit 1 by the  3
+                                   CONTROL write, cleared by the core reset
+event push into the staging        taken back when CONTROL[1] and the registered   5
+                                   type is 6
+core read data, bit 1              CONTROL[1] at a core read of address 0x10       3
+register read data, bit 0          the ID's new bit 0, at a register-domain read   3
+                                   of address 0x00
+=================================  ==============================================  =====
+
+The change is made on the base's final database with fill, in metal and vias
+only. The new logic is mapped onto the spare masters alone, and each gate
+takes the free spare of its master nearest to the loads of the register that
+it feeds, the event push's gates to the push's loads, since that S5 path has
+the least slack. A tap of a base net that lies farther than the buffer radius
+from its gate goes through the spare buffer nearest to the net's driver, and
+a long new net hops through spare buffers of at most 28 um each, 14 um from a
+gate of the smallest drive. The loads of the replaced nets move to the new
+outputs, the used spares leave their ties, which stay, and only the changed
+nets are routed again.
