@@ -72,6 +72,22 @@ proc pin_net {inst pin} {
     if {$net eq "NULL"} { error "eco2: [$inst getName]/$pin is open" }
     return $net
 }
+# The push's QN reaches its loads and the next flop's scan input through
+# buffers, so its functional loads are taken behind the buffers, which stay
+# with the scan input.
+proc functional_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend loads {*}[functional_loads [pin_net $inst Y]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -86,10 +102,7 @@ proc distance {a b} {
 # port have most of a cycle to spare.
 set push_net [pin_net [register u_exchange_tracker.push_event_header] QN]
 set points {}
-foreach iterm [$push_net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-    lappend points [centre [$iterm getInst]]
-}
+foreach iterm [functional_loads $push_net] { lappend points [centre [$iterm getInst]] }
 set anchor [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
                  [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
 set spare_flop ""
@@ -209,11 +222,7 @@ puts "eco2: the core reset is taken from [llength $reset_nets] nets of its tree"
 # input of the next flop in its chain and gives every other load to the new
 # output.
 set push_net [pin_net [register u_exchange_tracker.push_event_header] QN]
-set push_loads {}
-foreach iterm [$push_net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-    lappend push_loads $iterm
-}
+set push_loads [functional_loads $push_net]
 set outputs [dict create \
     duplicate_events_off_next [list [$spare_flop findITerm D]] \
     push_event_header_kept_n  $push_loads \

@@ -47,6 +47,22 @@ recovery_engine_eco1,setup_slack_ns,0.056209
 recovery_engine_eco1,synth_cells,15258
 recovery_engine_eco1,timed_endpoints,36872
 recovery_engine_eco1,wire_length_um,224025
+recovery_engine_eco2,bench_cycles,21905
+recovery_engine_eco2,bench_headers_per_cycle,1
+recovery_engine_eco2,bench_verdict_latency_cycles,8
+recovery_engine_eco2,cell_area_um2,3785.99
+recovery_engine_eco2,core_area_um2,15216.5
+recovery_engine_eco2,die_area_um2,16322.9
+recovery_engine_eco2,excepted_endpoints,5080
+recovery_engine_eco2,exceptions,16
+recovery_engine_eco2,hold_slack_ns,0.014834
+recovery_engine_eco2,max_delays_ns,1.176
+recovery_engine_eco2,period_ns,1.176
+recovery_engine_eco2,power_mw,35.2087
+recovery_engine_eco2,setup_slack_ns,0.068281
+recovery_engine_eco2,synth_cells,15261
+recovery_engine_eco2,timed_endpoints,37028
+recovery_engine_eco2,wire_length_um,223349
 recovery_engine_lp,bench_cycles,21905
 recovery_engine_lp,bench_headers_per_cycle,1
 recovery_engine_lp,bench_verdict_latency_cycles,8
@@ -63,3 +79,19 @@ recovery_engine_lp,setup_slack_ns,0.067966
 recovery_engine_lp,synth_cells,15327
 recovery_engine_lp,timed_endpoints,36872
 recovery_engine_lp,wire_length_um,230562
+recovery_engine_spare,bench_cycles,21905
+recovery_engine_spare,bench_headers_per_cycle,1
+recovery_engine_spare,bench_verdict_latency_cycles,8
+recovery_engine_spare,cell_area_um2,3785.99
+recovery_engine_spare,core_area_um2,15216.5
+recovery_engine_spare,die_area_um2,16322.9
+recovery_engine_spare,excepted_endpoints,5068
+recovery_engine_spare,exceptions,16
+recovery_engine_spare,hold_slack_ns,0.014834
+recovery_engine_spare,max_delays_ns,1.176
+recovery_engine_spare,period_ns,1.176
+recovery_engine_spare,power_mw,35.2073
+recovery_engine_spare,setup_slack_ns,0.070701
+recovery_engine_spare,synth_cells,15258
+recovery_engine_spare,timed_endpoints,37024
+recovery_engine_spare,wire_length_um,222426

@@ -86,12 +86,16 @@ eco2-finish: eco2-synth eco2-layout
 # Release 1.4's hand-off is ECO 2's layout, with its views beside the base's.
 ECO2_VIEWS = views/release-1.4/eco2
 
-.PHONY: eco2-handoff eco2-views handoff-1.4
+.PHONY: eco2-handoff eco2-views eco2-picture handoff-1.4
 eco2-handoff: eco2-finish
 	$(ECO2_MAKE) VIEWS=$(ECO2_VIEWS) handoff
 
 eco2-views: eco2-finish
 	$(ECO2_MAKE) VIEWS=$(ECO2_VIEWS) views
+
+# The README's picture is release 1.4's layout.
+eco2-picture: eco2-finish
+	$(ECO2_MAKE) LAYOUT_PICTURE=doc/layout_1_4.png layout-picture
 
 handoff-1.4: eco2-handoff spare-handoff
 	@mkdir -p build/release-1.4
