@@ -12,15 +12,18 @@ MODEL_CC    ?= cc
 # ----------------------------------------------------------------------------
 
 # Runs that must find no error and no deadlock
-MODEL_PASS := messages messages_one_entry pipeline messages_eco1 messages_eco1_one_entry
+MODEL_PASS := messages messages_one_entry pipeline messages_eco1 messages_eco1_one_entry \
+              messages_eco2_one_entry
 
 # Runs with one rule removed, which must fail on the named check
-MODEL_FAIL := messages_frame_bound pipeline_adjacent pipeline_write_s6 messages_eco1_close_on_reject
+MODEL_FAIL := messages_frame_bound pipeline_adjacent pipeline_write_s6 messages_eco1_close_on_reject \
+              messages_eco2_duplicate_events
 
-messages_frame_bound_EXPECT          := qualifier entry outlives its BLS and ELS frames
-pipeline_adjacent_EXPECT             := state differs from the serial order
-pipeline_write_s6_EXPECT             := state differs from the serial order
-messages_eco1_close_on_reject_EXPECT := frame delivered after its abort was committed
+messages_frame_bound_EXPECT           := qualifier entry outlives its BLS and ELS frames
+pipeline_adjacent_EXPECT              := state differs from the serial order
+pipeline_write_s6_EXPECT              := state differs from the serial order
+messages_eco1_close_on_reject_EXPECT  := frame delivered after its abort was committed
+messages_eco2_duplicate_events_EXPECT := BA_ACC_RECEIVED lost to DUPLICATE_FRAME events
 
 MODEL_RUNS := $(MODEL_PASS) $(MODEL_FAIL)
 
@@ -81,6 +84,26 @@ $(MODEL_BUILD)/messages_eco1_one_entry.m: $(MODEL_BUILD)/messages_eco1.m
 
 $(MODEL_BUILD)/messages_eco1_close_on_reject.m: $(MODEL_BUILD)/messages_eco1.m
 	$(call model_set,CLOSE_AFTER_REJECT,true)
+
+# ----------------------------------------------------------------------------
+# ECO 2 message model, release 1.1's with the event staging and CONTROL[1]
+# ----------------------------------------------------------------------------
+
+MODEL_ECO2_PATCH := eco/eco2/model.patch
+
+# Two qualifier entries take over ten minutes with the staging added, so the
+# ECO's runs hold one entry.
+
+$(MODEL_BUILD)/messages_eco2.m: $(MODEL_BUILD)/messages_eco1.m $(MODEL_ECO2_PATCH)
+	rm -f $@ $@.partial
+	patch -s -F 0 -o - $< $(MODEL_ECO2_PATCH) > $@.partial
+	mv $@.partial $@
+
+$(MODEL_BUILD)/messages_eco2_one_entry.m: $(MODEL_BUILD)/messages_eco2.m
+	$(call model_set,ENTRIES,1)
+
+$(MODEL_BUILD)/messages_eco2_duplicate_events.m: $(MODEL_BUILD)/messages_eco2_one_entry.m
+	$(call model_set,DUPLICATE_EVENTS_OFF,false)
 
 # ----------------------------------------------------------------------------
 # Verifiers
