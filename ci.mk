@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG ?= signoff/recovery_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco1-function ci-grade-function ci-lp-function ci-early ci-grade ci-lp
+.PHONY: ci ci-function ci-eco1-function ci-grade-function ci-lp-function ci-early ci-grade ci-lp \
+        ci-spare-function ci-eco2-function ci-spare
 
 # Function first, release 1.0's, ECO 1's and the 1.0 GHz grade's, then the
 # flow through placement, its equivalence with the RTL, the early sign-off of
@@ -13,9 +14,12 @@ CI_CHECKS      = lock,design,bench,coverage,mutants
 # placement with its early sign-off and floorplan targets, and the low-power
 # build's lock and design checks and its flow through placement with the same.
 # The low-power build's bench, model and cases are release 1.1's byte for
-# byte, which ci-eco1-function runs, so they are not run a second time.
-ci: ci-function ci-eco1-function ci-grade-function ci-lp-function place equiv ci-early checks-placed \
-    check-selftest-placed ci-grade ci-lp
+# byte, which ci-eco1-function runs, so they are not run a second time; the
+# same holds for the spare base. ECO 2's bench runs on its patched copy, and
+# the base's flow through placement with its early sign-off and floorplan
+# targets.
+ci: ci-function ci-eco1-function ci-grade-function ci-lp-function ci-spare-function ci-eco2-function \
+    place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp ci-spare
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
@@ -35,6 +39,15 @@ ci-lp-function: eco1-sources
 ci-lp: lp-early
 	$(LP_MAKE) checks-placed
 
+ci-spare-function: eco1-sources
+	signoff run $(SPARE_CONFIG) --only lock,design --out build/signoff/ci_spare_function
+
+ci-eco2-function: eco2-sources
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/ci_eco2_function
+
+ci-spare: spare-early
+	$(SPARE_MAKE) checks-placed
+
 ci-early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early
 
@@ -46,8 +59,9 @@ ci-early: $(BUILD)/place/place.odb
 
 # Every stage of release 1.0 to GDS, then the sign-off command, the project's
 # own checks and the readback of the resolved constraints; then ECO 1 on that
-# database, the 1.0 GHz grade and the low-power build, each with its own
-# sign-off and the same checks, and last the census of both 850 MHz layouts.
+# database, the 1.0 GHz grade, the low-power build, the spare base and ECO 2
+# on the base, each with its own sign-off and the same checks, and last the
+# census of both 850 MHz layouts.
 # The checks run even
 # when a sign-off fails, so every verdict is seen.
 SIGNOFF_FLAGS ?=
@@ -60,5 +74,7 @@ signoff: signoff-inputs handoff
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) spare-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) census || status=1; \
 	exit $$status

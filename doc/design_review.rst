@@ -309,3 +309,62 @@ into it. The runs and checks named are those of
 |      | path lose about 8.7 ps at FF to the derates  |          |                                          |                                |
 |      | before the uncertainty.                      |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+
+5. The spare-cell base and ECO 2
+================================
+
+Release 1.4 builds release 1.1's function again on a base with spare cells and
+makes ECO 2 (CONTROL[1], duplicate events off) on it in metal and vias only.
+Its plan was reviewed in the same way before the base was fixed, and the
+findings below were taken into it. The runs and checks named are those of
+``signoff/recovery_engine_spare.toml`` and ``signoff/recovery_engine_eco2.toml``.
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| S1   | The event gate was planned in S4, on release | serious  | CONTROL[1] is read in S5 on register     | ECO 2's setup at SS aged and   |
+|      | 1.1's worst path. The S4 logic that drives   |          | outputs: it takes back the registered    | fresh, with the worst path     |
+|      | the event push and type holds                |          | push when the registered type is         | through the new gates in run   |
+|      | verdict_reason[2] at 56.2 ps (r010); three   |          | DUPLICATE_FRAME, ahead of the staging's  | r018; the bench's write in     |
+|      | levels of spare gates up to 25 um apart lose |          | acceptance and the lost count, in the    | mid-traffic                    |
+|      | 130 to 150 ps at SS aged, and a metal-only   |          | RTL patch and the netlist alike.         |                                |
+|      | change can neither size nor add cells to     |          |                                          |                                |
+|      | repair it. Moving the gate later in the      |          |                                          |                                |
+|      | netlist alone fails the register-by-register |          |                                          |                                |
+|      | equivalence.                                 |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S2   | ECO 1's method cannot fit the spares.        | serious  | ECO 2's RTL is a few new terms on        | ECO 2's frozen check (base     |
+|      | Copying each changed register's whole fan-in |          | existing nets: each changed register's   | layers, pins, pin order,       |
+|      | cone brings the S4 decision (hundreds of     |          | old next state combined with new logic   | outline) and equivalence       |
+|      | gates) and a select of 15 sources, while the |          | of register outputs and existing nets,   | against the patched RTL; the   |
+|      | islands hold 38 of each gate master, and the |          | 14 gates and one flop, counted against   | list of spares used in run     |
+|      | old cones cannot be swept, since a removed   |          | the island mix before the base was       | r018                           |
+|      | cell breaks the base layers.                 |          | fixed. Only that logic is mapped to      |                                |
+|      |                                              |          | spares, and the old nets' loads move to  |                                |
+|      |                                              |          | the new outputs.                         |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S3   | A 25 um island radius repeats ECO 1's        | serious  | Both radii are derived from the slew of  | the base's spare report        |
+|      | failing tap. In r009 a 30 um tap on a flop's |          | a tap at SS (specification, section      | (farthest cell 7.0 um from a   |
+|      | QN reached 151 ps against the 70 ps limit    |          | 23.1): a buffer grid puts a spare buffer | buffer, seen failing on a bad  |
+|      | and cost 39 ps of setup. SDFHx1's QN reaches |          | within 8 um of every standard cell, a    | input); ECO 2's electrical     |
+|      | 97 ps at 5.76 fF at SS, and 25 um of M2 adds |          | tap of a base net farther than that goes | check at SS and the taps of    |
+|      | about 4.6 fF; ECO 1's cure, a new cell       |          | through the spare buffer nearest to its  | run r018                       |
+|      | beside the tapped net, is barred in metal    |          | driver, and every tap's length and slew  |                                |
+|      | only.                                        |          | are reported.                            |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S4   | New case files in the locked folder break    | serious  | ECO 2's cases are in tests/cases/eco2/,  | make signoff on every          |
+|      | four releases. The locked bench reads        |          | which only ECO 2's bench copy reads,     | configuration with the earlier |
+|      | tests/cases/case_NN.txt from 1 until a file  |          | through a plusarg; the project's         | benches unchanged; ECO 2's     |
+|      | is missing, so a case_15.txt that writes     |          | tests/cases stay equal to the lock.      | bench                          |
+|      | CONTROL 0x3 and reads it back fails on       |          |                                          |                                |
+|      | releases 1.0, 1.1, the low-power build and   |          |                                          |                                |
+|      | the grade's copy.                            |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S5   | The ID is fixed in the locked bench and      | serious  | ECO 2's bench patch sets the ID in the   | ECO 2's bench, test=reg_reset, |
+|      | model, not only in a case. The release probe |          | model, in the release probe and in its   | seen failing with the model's  |
+|      | of test=reg_reset expects exactly 0x52450100 |          | copy of case 8.                          | ID left unchanged (run r018)   |
+|      | and the model's ID_VALUE is the same, so ECO |          |                                          |                                |
+|      | 2's RTL would fail with 'returned 52450101,  |          |                                          |                                |
+|      | expected 52450100', as in G4.                |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+

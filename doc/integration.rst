@@ -457,6 +457,19 @@ Firmware must keep the rules below.
   Firmware reprograms the block once STATUS[0] reads 0.
 - Events must be read steadily. While the event queue is full, header-lane
   events are lost and counted in EVENTS_LOST, and the scanner stops.
+- In release 1.4, set CONTROL[1] (duplicate events off) whenever a remote port
+  may send a sequence again or the fabric may duplicate frames. Such frames
+  can raise one DUPLICATE_FRAME a cycle, which fills the event staging while
+  firmware reads events slowly. A BA_ACC_RECEIVED is then lost, so the
+  aborted exchange can be closed only after a link recovery, and the scanner
+  stops. With the bit set, a frame dropped as a duplicate keeps its verdict,
+  reason and DROPPED count, but raises no event and counts in neither EVENTS
+  nor EVENTS_LOST. The other events still need a steady reader.
+- Change CONTROL by a read, modify and write of the whole register, because a
+  write sets both bits. A write of 0x2 alone clears CONTROL[0] and stops the
+  scanner. CONTROL[1] resets to 0 with the core, so it is set again after
+  each core reset once STATUS[0] reads 0, and it keeps its value through a
+  register-domain reset.
 - A command can wait with ``cmd_ready`` low while headers stream into its bank.
   The wait is bounded and needs no timeout.
 
@@ -1109,3 +1122,719 @@ views just built; the view check passed on every view. The build has
 3,601.6 um2 of standard cells against the goal of 3,375 um2 and draws
 35.14 mW against 34.4 mW, and both goals stand open in the pending list.
 Every limit of release 1.1 is met.
+
+
+18. Release 1.4, the spare-cell base and ECO 2
+==============================================
+
+Release 1.4 is release 1.1's function with ECO 2 (CONTROL[1], duplicate
+events off), made in metal and vias only on a base that carries spare cells
+(the specification, section 23). It drops into release 1.1's slot: the die,
+core, pins and pin order are release 1.0's, held by the ``[frozen]`` tables of
+both sign-offs. With CONTROL[1] at 0 it behaves as release 1.1 but for the ID
+(0x52450101) and the read-back of CONTROL[1]. Firmware, resets, clocks, port
+budgets and the verdict latency are release 1.1's, and the firmware rule for
+CONTROL is in section 8. The hand-off is ECO 2's layout, whose views are in
+``views/release-1.4/eco2``, beside the base's in ``views/release-1.4/spare``;
+``make handoff-1.4`` builds both with their manifests. The figures below are
+from runs r017 and r018.
+
+18.1 Spare islands
+------------------
+
+The base holds 19 islands of spare gates and flops and 123 more spare
+buffers on a grid, 569 cells and 50.08 um2 (1.32% of the standard-cell area).
+Every standard cell lies within 25 um of an island and within 8 um of a
+spare buffer. An island holds two scan flops, two each of INVx1, NAND2x1,
+NOR2x1 and AND2x2, one each of OR2x2, AO21x1, OA21x2, BUFx2 and BUFx4, and
+two tie cells. Each spare is named by its island or grid point and its
+master (``spare_i07_NAND2x1_1``, ``spare_b042_BUFx2``), so a query finds
+the free spares of a master near a place. The spare flops are clocked by the
+core clock tree and sit on the scan chains, with D tied low, so a used spare
+flop is already scanned and clocked.
+
+A later metal-only change is made as ECO 2's was (``flow/eco2.tcl``): its new
+logic is written on existing nets of the base, mapped onto the spare masters
+alone, and each gate takes the free spare of its master nearest to the loads
+that it drives. A used spare leaves its tie, which stays. A tap of a base net
+farther than 8 um goes through the spare buffer nearest to the net's driver,
+and a long new net hops through spare buffers. No cell may be added, moved,
+resized or removed, so the setup slack of a new path cannot be repaired
+otherwise, and the slack of the paths that a change reaches bounds it. ECO 2
+used 53 spares (run r018); ``build/eco2/flow/eco/spares_left.rpt`` lists
+what is left in each island.
+
+18.2 Timing by port
+-------------------
+
+The slack of each port group is listed below in ps, from the flow's reports
+of ECO 2's layout (run r018), with setup at SS and hold at FF under the aged
+derates, beside release 1.1's (section 17.1). The core clock's latest
+insertion is 213.4 ps at SS aged, with 12.9 ps of skew.
+
+==========================  ==========  ==========  ==========  ==========
+Port group                  1.4 setup   1.4 hold    1.1 setup   1.1 hold
+==========================  ==========  ==========  ==========  ==========
+headers in                  297.7       15.7        317.5       14.8
+commands in                 287.6       16.3        283.3       15.6
+``cmd_ready`` out           418.5       64.5        442.5       52.5
+verdicts out                322.7       48.4        342.6       51.6
+actions out                 265.9       65.0        232.1       56.1
+``action_ready`` in         67.7        22.5        74.1        23.3
+events out                  315.4       51.1        357.6       52.9
+``event_ready`` in          70.7        28.6        66.7        23.3
+register port in            5,449.8     16.6        5,541.9     17.2
+register port out           5,750.6     47.2        5,748.6     46.8
+scan in                     361.9       19.2        324.8       15.4
+scan out                    355.1       58.0        290.4       57.8
+reset pins                  1,069.6     none        1,057.2     none
+==========================  ==========  ==========  ==========  ==========
+
+Sign-off's worst internal path of release 1.4 runs through ECO 2's new gates,
+from the registered event type through four spare buffers and three spare
+gates to the event staging's slot flag, at 68.3 ps at SS aged (release 1.1:
+56.2 ps on ``verdict_reason[2]``; the base: 70.7 ps).
+
+18.3 Power, current and IR-drop share
+-------------------------------------
+
+The figures are listed below from the sign-offs of runs r018 and r010, with
+the leakage at SS from ``flow/leakage.tcl``. Every figure rests on the
+typical-only macro views and the assumed macro power, so each is an
+estimate.
+
+==================================  ============  ============
+Figure                              Release 1.1   Release 1.4
+==================================  ============  ============
+power at TT, workload               35.21 mW      35.21 mW
+macros, assumed power included      27.41 mW      27.41 mW
+standard cells                      7.80 mW       7.80 mW
+spare cells                         none          0.04 mW
+supply current at 0.70 V            50.3 mA       50.3 mA
+leakage at SS, 100 C                1.366 mW      1.366 mW
+IR drop, each rail                  0.62%         0.62%
+parent's share of the 2% drop       1.38%         1.38%
+==================================  ============  ============
+
+Release 1.4 draws release 1.1's current within 0.01 mW, so a parent grid
+sized for release 1.1 serves it with the same bump array.
+
+18.4 Scan chains
+----------------
+
+The base's chains are stitched by location after the first placement, as in
+release 1.1, with the 38 spare flops among them: chains 0 to 13 hold 258
+flops, chain 14 holds 253 and chain 15, the register chain, 76. The list is
+``build/spare/flow/place/scan_chains.txt``. ECO 2 changes no chain, since
+the flop that it uses was already on chain 9, and every chain has an even
+or odd length as in the base, so the polarity of each ``scan_out`` is the
+base's.
+
+
+
+
+19. Release history
+===================
+
+The releases before 1.4 are described below as they were released, with the run records that hold their figures. Section numbers and file names in it are those of the release.
+
+19.1 Release 1.3, the low-power build at 850 MHz
+------------------------------------------------
+
+Release 1.3 is release 1.1's function, with its RTL and bench unchanged,
+built again at 850 MHz for less standard-cell area and power (specification,
+section 22.2). It drops into release 1.1's slot with release 1.0's die, pins,
+pin order and abstract. ``FLOW_VARIANT=low_power`` selects its settings in
+``flow/settings.tcl`` and the tool layer, and ``lp/lp.mk`` builds it in
+``build/lp`` (``make lp``, ``make lp-handoff``, ``make lp-signoff``). Its settings
+follow the census of release 1.1's layout (``make census``, run r014): margins
+derived from the measured gap between the flow's timing and sign-off's (5 ps
+setup and 6 ps hold between standard cells, 20 and 15 ps kept at macro
+pins), LVT logic with RVT flops and RVT hold buffers, no SDFHx3 or SDFHx4,
+and scan chains reordered by leaf clock buffer after the clock tree. Its
+sign-off, ``signoff/recovery_engine_lp.toml``, includes the locked
+``signoff/recovery_engine_lp.limits.toml``; its views are in
+``views/release-1.3``. Runs r014 to r016 record the census, the three attempts
+and the release run.
+
+Release 1.3 is commit 62f4f27 (tag ``release-1.3``). It is not signed
+off. On a clean checkout of that commit ``make signoff`` gave ``SIGNOFF PASS``
+for releases 1.0, 1.1 and 1.2.1 and ``SIGNOFF OPEN recovery_engine_lp (not
+signed off): 30 passed; open: goals``, with the own checks passing on all four
+layouts. ``--release`` passed on the first three and failed on the build's
+goals. Every limit is met; both goals were missed after three attempts and
+stand in ``signoff/pending`` (run r016). Releases 1.0, 1.1 and 1.2.1 rebuilt to
+the same final DEFs byte for byte.
+
+The table below gives the build's targets and goals against its figures,
+beside release 1.1's from the same run. SRAM paths, power and IR drop rest on
+typical-only macro views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Release 1.1
+     - Run, commit
+     - Status
+   * - Standard-cell area (goal)
+     - 3,375 um2
+     - 3,601.6 um2 (28,896 cells)
+     - 3,749.7 um2 (28,576 cells)
+     - r016, 62f4f27
+     - missed, pending
+   * - Power at TT, workload (goal)
+     - 34.4 mW
+     - 35.14 mW (standard cells 7.73)
+     - 35.21 mW (7.80)
+     - r016, 62f4f27
+     - missed, pending
+   * - Setup at SS, aged and fresh
+     - slack >= 0
+     - +68.0 ps, +122.8 ps
+     - +56.2 ps, +112.1 ps
+     - r016, 62f4f27
+     - met
+   * - Scan shift, setup
+     - 10 ns
+     - +241.6 ps, +298.1 ps fresh
+     - +212.8 ps, +271.5 ps
+     - r016, 62f4f27
+     - met
+   * - Hold at FF, aged and fresh, both modes
+     - slack >= 0
+     - +7.0 ps, +9.3 ps
+     - +14.0 ps, +15.1 ps
+     - r016, 62f4f27
+     - met
+   * - Max transition, fanout
+     - 70 ps, 45 ps clock, 20
+     - electrical check passes; clock pins 22.6 ps at TT
+     - passes
+     - r016, 62f4f27
+     - met
+   * - Clock insertion, trunk layers
+     - 350 ps, M6 and M7
+     - 190.0 ps mean at SS; own checks pass
+     - 189.8 ps
+     - r016, 62f4f27
+     - met
+   * - SLVT share
+     - 25% of cells
+     - 0% (81.7% LVT, 18.3% RVT)
+     - 0% (7.5% LVT)
+     - r016, 62f4f27
+     - met
+   * - Outline, pins, pin order
+     - release 1.0's
+     - frozen check passes, utilization 50.8% reported
+     - release 1.0's, 51.8%
+     - r016, 62f4f27
+     - met
+   * - Static IR drop
+     - 2% per rail
+     - 0.62% (4.36 mV)
+     - 0.62%
+     - r016, 62f4f27
+     - met
+   * - DRC, LVS, routing
+     - kit deck, signals to M7
+     - pass
+     - pass
+     - r016, 62f4f27
+     - met
+   * - Verdict latency, header rate
+     - 10 cycles, 1 per cycle
+     - 8 cycles, 1.000
+     - 8 cycles, 1.000
+     - r016, 62f4f27
+     - met
+
+
+19.2 Release 1.2.1, the 1.0 GHz grade
+-------------------------------------
+
+The 1.0 GHz grade is release 1.1's function with the core clock at 1.0 GHz,
+for a parent that clocks its receive path at 1 GHz (specification, section
+22). It is a second build of the same RTL: ``grade/rtl.patch`` sets
+CLOCK_PERIOD_PS to 1000 in the parameter package, so TICK_CYCLES resets to
+40,000,000 and every timeout keeps its time. ``grade/bench.patch`` sets the
+reference model's reset value to match, sets the same value in the grade's
+own copy of case 8, which the bench copy reads through the plusarg ``cases``,
+and runs the bench's register clock at 10.03 ns so that the crossings meet
+every phase of the core clock. The release's stage scripts run on
+``build/1ghz/flow`` with the period taken from ``CORE_PERIOD_PS``, synthesis
+builds adders from gates and puts no price on leakage, and the floorplan
+copies release 1.0's pins, so that the grade drops into the same slot. Its
+sign-off, ``signoff/recovery_engine_1ghz.toml``, includes the locked
+``signoff/recovery_engine_1ghz.limits.toml`` and holds ports, pins, pin order
+and outline to release 1.0's final DEF. Its LEF (equal to release 1.0's) and
+Liberty are committed in ``views/release-1.2``. The grade's runs are recorded
+in ``runs/r011_grade_1ghz.rst``, ``runs/r012_release_1_2.rst`` and
+``runs/r013_release_1_2_1.rst``.
+
+Release 1.2.1 is commit 56e4db1 (tag ``release-1.2.1``). It is signed
+off: on a clean checkout of that commit, ``make signoff`` built and signed
+off release 1.0 (``SIGNOFF PASS recovery_engine: 30 passed``), release 1.1
+(``SIGNOFF PASS recovery_engine_eco1: 31 passed``) and the grade
+(``SIGNOFF PASS recovery_engine_1ghz: 31 passed``), with the project's own
+checks and the SDC readback passing on all three layouts. ``signoff run ...
+--release`` passed on all three configurations, and ``make grade-handoff`` built
+the grade's hand-off (run r013). The grade's layout is release 1.2's: its
+final DEF equals r012's byte for byte, as do release 1.0's and release 1.1's
+those of r010. ``signoff/pending`` is empty.
+
+The table below gives each target of the grade against its figure, beside
+release 1.1's, with the run and commit that measured it. Paths through the
+SRAMs rest on their typical-only timing views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit at 1.0 GHz
+     - Release 1.2.1
+     - Release 1.1 (850 MHz, r010)
+     - Run, commit
+     - Status
+   * - Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging
+     - 1.000 ns, slack >= 0
+     - +41.2 ps (func SS)
+     - +56.2 ps at 1.176 ns
+     - r013, 56e4db1
+     - met
+   * - Setup, fresh
+     - slack >= 0
+     - +91.9 ps (func_fresh SS)
+     - +112.1 ps
+     - r013, 56e4db1
+     - met
+   * - Scan shift, setup
+     - 10 ns
+     - +170.6 ps (shift SS), +221.8 ps (shift_fresh SS)
+     - +212.8 ps, +271.5 ps
+     - r013, 56e4db1
+     - met
+   * - Hold at FF, aged and fresh, both modes
+     - slack >= 0
+     - +14.5 ps aged, +16.1 ps fresh
+     - +14.0 ps, +15.1 ps
+     - r013, 56e4db1
+     - met
+   * - Crossings and reset pins
+     - 1.000 ns bound
+     - crossings and sdc checks pass; reset bypass 196.6 ps under the bound
+     - 1.176 ns bound
+     - r013, 56e4db1
+     - met
+   * - Port budgets
+     - 400, 451, 502 ps (40.0, 45.1, 50.2%)
+     - sdc check passes in all four modes
+     - 470, 530, 590 ps
+     - r013, 56e4db1
+     - met
+   * - Max transition, data and clock
+     - 70 ps, 45 ps at SS
+     - electrical check passes at SS, TT and FF
+     - passes
+     - r013, 56e4db1
+     - met
+   * - Max fanout
+     - 20
+     - electrical check passes
+     - passes
+     - r013, 56e4db1
+     - met
+   * - Clock insertion delay
+     - 350 ps
+     - 158 to 221 ps at SS (own check), 187.5 ps mean (sign-off)
+     - 160 to 218 ps, 189.8 ps
+     - r013, 56e4db1
+     - met
+   * - Clock trunk layers
+     - M6 and M7 above the leaf level
+     - 299.1 um M6, 311.2 um M7, none below
+     - 279.7 um, 283.6 um
+     - r013, 56e4db1
+     - met
+   * - SLVT share
+     - 25% of cells
+     - 0% (7.1% LVT, 92.9% RVT)
+     - 0% (7.0% LVT)
+     - r013, 56e4db1
+     - met
+   * - Outline, pins, pin order
+     - release 1.0's
+     - frozen check passes, LEF equal to release 1.0's
+     - release 1.0's
+     - r013, 56e4db1
+     - met
+   * - Die area
+     - 16,320 to 16,326 um2
+     - 16,322.9 um2, 51.8% utilization
+     - 16,322.9 um2
+     - r013, 56e4db1
+     - met
+   * - Routing layers
+     - signals to M7
+     - routing check passes, 0 router violations
+     - passes
+     - r013, 56e4db1
+     - met
+   * - Static IR drop, assumed macro power 3.53 and 1.89 mW
+     - 2% per rail
+     - 0.73% (5.10 mV at 0.70 V), 1.27% left to the parent
+     - 0.62% at 3.0 and 1.6 mW
+     - r013, 56e4db1
+     - met
+   * - DRC and LVS
+     - kit deck, no class beyond a stock block's
+     - drc and lvs pass
+     - pass
+     - r013, 56e4db1
+     - met
+   * - Verdict latency
+     - 10 cycles
+     - 8 cycles (8.0 ns)
+     - 8 cycles (9.4 ns)
+     - r013, 56e4db1
+     - met
+   * - Header rate
+     - 1 per cycle
+     - 1.000 over 22,003 cycles
+     - 1.000
+     - r013, 56e4db1
+     - met
+   * - Bench, every run at 1.0 ns
+     - all pass
+     - 12 of 12, with the grade's case 8
+     - 12 of 12
+     - r013, 56e4db1
+     - met
+   * - Netlist simulation
+     - all runs
+     - 24 of 24
+     - 24 of 24
+     - r013, 56e4db1
+     - met
+   * - Coverage
+     - 90% lines and branches
+     - 99.6%, 99.6%
+     - 99.6%, 99.6%
+     - r013, 56e4db1
+     - met
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 93.3%, 100%
+     - 93.3%, 100%
+     - r013, 56e4db1
+     - met
+   * - Power, workload at TT
+     - none set
+     - 41.32 mW, 59.0 mA at 0.70 V
+     - 35.21 mW, 50.3 mA
+     - r013, 56e4db1
+     - estimate
+   * - Leakage at SS, 100 C (own script)
+     - none set
+     - 1.367 mW (cells 0.078 mW)
+     - 1.366 mW (0.077 mW)
+     - r013, 56e4db1
+     - estimate
+   * - Resolved SDC read back alone
+     - same slack within 1 ps
+     - 27,956 figures a mode, none differ
+     - none differ
+     - r013, 56e4db1
+     - met
+   * - Cell count
+     - 30,000 at most
+     - 15,919 synthesized, 27,928 placed
+     - 15,258 synthesized
+     - r013, 56e4db1
+     - met
+
+The own checks all pass on the grade's layout, each self-test failing on its
+bad input. The leakage at SS, the clock's latency and the scan chains are
+those of release 1.2's layout, which this release keeps (r012 measured them).
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is commit 09f80cd (tag ``release-1.2``), the same layout, and
+it was not signed off. Its bench copy read the locked cases, and case 8
+expects release 1.1's reset value of TICK_CYCLES (0x020701A6) where the grade
+resets it to 0x02625A00, as the specification and review finding G1 require.
+Bench run test=directed therefore failed on the RTL and on both netlists,
+coverage and mutants were not judged, and ``make signoff`` ended in
+``SIGNOFF OPEN recovery_engine_1ghz (not signed off): 27 passed; open: bench,
+coverage, mutants, gatesim`` with five items in ``signoff/pending`` (run r012).
+Every other check of the grade passed. Release 1.2.1 closes those items with
+the grade's own case 8 (review finding G4).
+
+
+19.3 Release 1.1
+----------------
+
+Release 1.1 is commit 0be0b6d (tag ``release-1.1``): release 1.0 with
+ECO 1, which delivers a BA_RJT (R_CTL 0x85) on a qualifier entry in
+ABTS_SENT with a new event, BA_RJT_RECEIVED, where release 1.0 dropped it
+(specification, section 21). It is signed off: on a clean checkout of that
+commit, ``make signoff`` built release 1.0 and then the ECO, and ended in
+``SIGNOFF PASS recovery_engine: 30 passed`` and
+``SIGNOFF PASS recovery_engine_eco1: 31 passed``, with the project's own checks
+and the SDC readback passing on both layouts; ``signoff run ... --release``
+passed on both configurations, and ``make handoff`` and ``make eco1-handoff``
+built both hand-offs (run r010, record ``runs/r010_release_1_1.rst``).
+
+The change was made as an ECO on release 1.0's routed database before fill.
+The RTL and bench changes are patches in ``eco/`` that make applies to a copy in
+``build/eco1/src``, and ``flow/eco1.tcl`` adds the logic by query beside the
+cells it joins: 35 cells (four scan flops on chain 0, the R_CTL decode, the
+S4 match, a gate in front of seven S4 result registers, slew repair on the
+new nets and four hold buffers), with no cell of release 1.0 moved, removed or
+resized, and 67 nets routed again. Its sign-off, ``signoff/recovery_engine_eco1.toml``,
+includes the locked ``signoff/recovery_engine_eco1.limits.toml``, proves the
+ECO's netlist equal to the synthesized patched RTL and to the patched RTL,
+and holds ports, pins, pin order, outline, placement, the clock tree (but for
+the four new sinks) and M8 and M9 to release 1.0's. Release 1.1's LEF and
+Liberty are committed in ``views/release-1.1``. The ECO's runs are recorded in
+``runs/r009_eco1.rst``.
+
+Release 1.0 still builds from the same checkout: its RTL is locked in ``rtl/``,
+``make signoff`` rebuilds and signs it off before the ECO, and its views stay in
+``views/``.
+
+The table below gives each target against its release 1.1 figure, with the
+run and commit that measured it. No item of release 1.1 is pending. Paths through
+the SRAMs rest on their typical-only timing views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+     - Status
+   * - Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging
+     - 1.176 ns, slack >= 0
+     - +56.2 ps (func SS)
+     - r010, 0be0b6d
+     - met
+   * - Setup, fresh
+     - slack >= 0
+     - +112.1 ps (func_fresh SS)
+     - r010, 0be0b6d
+     - met
+   * - Scan shift, setup
+     - 10 ns
+     - +212.8 ps (shift SS), +271.5 ps (shift_fresh SS)
+     - r010, 0be0b6d
+     - met
+   * - Hold at FF, aged and fresh, both modes
+     - slack >= 0
+     - +14.0 ps aged, +15.1 ps fresh, in func and shift
+     - r010, 0be0b6d
+     - met
+   * - Register port clock
+     - 10 ns, asynchronous
+     - crossings bounded to 1.176 ns, crossings check passes
+     - r010, 0be0b6d
+     - met
+   * - Uncertainty, port budgets, drivers, loads
+     - as specified
+     - sdc check passes in all four modes
+     - r010, 0be0b6d
+     - met
+   * - Max transition, data and clock
+     - 70 ps, 45 ps at SS
+     - electrical check passes at SS, TT and FF
+     - r010, 0be0b6d
+     - met
+   * - Max fanout
+     - 20
+     - electrical check passes
+     - r010, 0be0b6d
+     - met
+   * - Clock insertion delay
+     - 350 ps
+     - 160 to 218 ps at SS (own check), 190 ps mean (sign-off)
+     - r010, 0be0b6d
+     - met
+   * - Clock trunk layers
+     - M6 and M7 above the leaf level
+     - 279.7 um M6, 283.6 um M7, 19.0 um pin access on M2 to M5
+     - r010, 0be0b6d
+     - met
+   * - SLVT share
+     - 25% of cells
+     - 0%
+     - r010, 0be0b6d
+     - met
+   * - Outline
+     - rectangle 1.5:1, 52% utilization
+     - 1.5003:1, 51.8% (own check and sign-off)
+     - r010, 0be0b6d
+     - met
+   * - Die area, frozen at RTL freeze
+     - 16,320 to 16,326 um2
+     - 16,322.9 um2
+     - r010, 0be0b6d
+     - met
+   * - Routing layers
+     - signals to M7, M8 and M9 power
+     - routing check passes, 0 router violations
+     - r010, 0be0b6d
+     - met
+   * - Static IR drop
+     - 2% per rail
+     - 0.62% (4.37 mV at 0.70 V), 1.38% left to the parent's grid
+     - r010, 0be0b6d
+     - met
+   * - DRC and LVS
+     - kit deck, no class beyond a stock block's
+     - drc and lvs pass
+     - r010, 0be0b6d
+     - met
+   * - Verdict latency
+     - 10 cycles
+     - 8 cycles
+     - r010, 0be0b6d
+     - met
+   * - Header rate
+     - 1 per cycle
+     - 1.000 over 21,905 cycles
+     - r010, 0be0b6d
+     - met
+   * - Coverage
+     - 90% lines and branches
+     - 99.6%, 99.6%
+     - r010, 0be0b6d
+     - met
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 93.3%, 100%
+     - r010, 0be0b6d
+     - met
+   * - ECO: start cells moved or removed
+     - 0
+     - 0 moved, 0 removed, 0 resized
+     - r010, 0be0b6d
+     - met
+   * - ECO: cells added, nets rerouted
+     - twice the script's 35 and 63
+     - 35, 67
+     - r010, 0be0b6d
+     - met
+   * - Power, workload
+     - none set
+     - 35.2 mW (27.4 mW macros, with the assumed macro power)
+     - r010, 0be0b6d
+     - estimate
+   * - Resolved SDC read back alone
+     - same slack within 1 ps
+     - 27,956 figures in func, none differ in any mode
+     - r010, 0be0b6d
+     - met
+   * - Cell count
+     - about 15,200 planned, 30,000 at most
+     - 15,258 synthesized (patched RTL)
+     - r010, 0be0b6d
+     - met
+
+
+19.4 Release 1.0
+----------------
+
+Release 1.0 is commit b3929d5 (tag ``release-1.0``). It is signed off:
+on a clean checkout of that commit, ``make signoff`` and then
+``signoff run signoff/recovery_engine.toml --release`` each ended in
+``SIGNOFF PASS recovery_engine: 30 passed``, the project's own checks and the
+readback of the resolved SDC passed, and ``make handoff`` built every view of
+the hand-off (run r007, record ``runs/r007_release.rst``). Later commits hold
+the run record, documents and a check of the Liberty views against the flat
+block (``make check-views``), which passes on the release's layout in the
+whole run r008 of commit f10b7d9.
+
+The RTL is frozen at commit 9033fae. The outline is a core of
+151.092 x 100.710 um in a die of 155.412 x 105.030 um (16,322.9 um2). Release
+1.0's own figures are in ``runs/r007_release.rst`` and the integration notes.
+They differ from release 1.1's above in the worst setup at SS (+64.2 ps), the
+aged hold at FF (+14.4 ps), the cells synthesized (15,188) and the readback's
+27,932 figures a mode; the other figures agree to the digits given.
+
+The first estimate of 50,000 cells was corrected to about 15,200 after the
+first synthesis, because the qualifier table and the tracker's merge need much
+less logic than was assumed. The SEQ_CNT window stays at 64, the largest that
+keeps one bitmap macro per bank and the ten specified macros, and no logic was
+added to reach a size (the specification, section 19.1).
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Every target of the specification is met at sign-off in releases 1.0, 1.1
+and 1.2.1, and ``signoff/pending`` is empty. What stays open rests on the kit or
+on what the block level cannot see:
+
+- The SRAM views are typical-only, so the timing of every path through a
+  macro, the macro power, the total power and the IR drop are estimates.
+- Power and IR drop are judged at TT from a zero-delay workload simulation;
+  dynamic drop and electromigration are not judged, and the leakage at SS and
+  100 C is a figure of the project's own script, not a judged limit.
+- The DRC deck runs on 36 of the die's 176 windows, as the sign-off command
+  samples them, and LVS traces metal to cell pins without device extraction.
+- The Liberty views cover the functional mode. Their delay arcs carry no
+  derate, so the parent applies its own cell delay derate to them, and their
+  checks on ``rst_n`` and ``reg_rst_n`` count the clock latency that the block's
+  bound on those pins leaves out, so the parent bounds them itself
+  (integration notes, section 13).
+- The clock arrival, the IR-drop share and any keep-out are not checked at the
+  parent level. The 1.0 GHz grade draws 17.4% more current than release 1.1, so a
+  parent grid sized for release 1.1 must be checked again (integration notes,
+  section 16.4).
+- The 1.0 GHz grade's scan chains are stitched afresh: 256 flops on chains 0 to 13,
+  so their outputs are true, where release 1.1's are inverted (integration
+  notes, section 16.5).
+- The view writer marks an output that its own analysis finds always equal
+  to another with a ``same_signal`` attribute. Release 1.1's views mark
+  ``verdict_reason[2]`` and the 1.0 GHz grade's ``scan_out[15]`` and
+  ``verdict_buf_tag[10]``; every one is wrong (a HOLD with reason COUNT_ONLY
+  shows the first) and must be ignored (integration notes, sections 15.3
+  and 16.6).
+- Weaknesses found while testing release 1.1 and left as they are
+  (``runs/r009_eco1.rst``): the RTL's assertions fire at start-up when the RTL
+  bench starts from random register values, before the reset takes effect;
+  and one alternative in the release bench's operation list can never be
+  true. The reuse case of the BA_RJT test assumes that an expiry frees two
+  entries at the same distance from the start of their ticks; the interface
+  specification, section 9.7, now states when a free falls and what delays
+  it, from the RTL, and the case meets its conditions.
+
+
+19.5 Hand-off
+-------------
+
+``make handoff`` builds release 1.0's views for chip integration in
+``build/flow/handoff``, ``make eco1-handoff`` release 1.1's in
+``build/eco1/flow/handoff``, and ``make grade-handoff`` the 1.0 GHz grade's in
+``build/1ghz/flow/handoff``, each
+with a manifest (``MANIFEST.rst``) that lists each file, its generator and its
+commit: the GDS, the abstract LEF, Liberty at SS, TT and FF aged and fresh,
+the final and synthesized netlists, the SPEF, the resolved SDC and the timing
+reports of every mode, and the clock wire length report by layer. The LEF and
+the Liberty views are committed as generated files, release 1.0's in ``views/``,
+release 1.1's in ``views/release-1.1`` and the 1.0 GHz grade's in ``views/release-1.2``,
+and each sign-off's ``rebuilt`` check
+holds them equal to the views just built. The project's view
+check times each Liberty view and the flat block against the same
+constraints: no view is optimistic beyond 1 ps of rounding, and the largest
+pessimism is 5.9 ps in setup and 18.0 ps in hold in releases 1.0 and 1.1,
+and 6.8 ps and 14.7 ps in the 1.0 GHz grade. The hand-off reports include the
+leakage at SS. The
+integration notes are in
+doc/integration.rst.
+
+
