@@ -18,7 +18,9 @@ signed off releases 1.0 and 1.1 again, and r012's record gives their figures
 beside the grade's. Run r014 is the census of release 1.1's layout, with its
 figures, r015 the attempts at the low-power build's goals (figures of the
 build that release 1.3 takes), and r016 the sign-off of release 1.3, the
-low-power build, with releases 1.0 to 1.2.1 again.
+low-power build, with releases 1.0 to 1.2.1 again. Run r017 is the spare-cell
+base of release 1.4, r018 ECO 2 made on it in metal and vias only, and r019
+the release run of release 1.4, with every earlier release again.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -39,4 +41,6 @@ r013   56e4db1     release    +41.2        0         +14.5 (FF)       0         
 r014   b1577cb     census     +56.2        0         +14.0 (FF)       0         0      3,750        r014_census.rst
 r015   43e0ad6     signoff    +68.0        0         +7.0 (FF)        0         0      3,602        r015_low_power_attempts.rst
 r016   62f4f27     release    +68.0        0         +7.0 (FF)        0         0      3,602        r016_release_1_3.rst
+r017   a0504bb     signoff    +70.7        0         +14.8 (FF)       0         0      3,786        r017_spare_base.rst
+r018   671870a     eco2       +68.3        0         +14.8 (FF)       0         0      3,786        r018_eco2.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
