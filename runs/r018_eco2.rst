@@ -242,3 +242,40 @@ registered event type to the event staging's slot flag:
 
 At fresh SS the worst path does not pass the new gates (114.3 ps, as in the
 base). The power at TT is 35.21 mW and the IR drop 0.62%, as in the base.
+
+5. Bench
+========
+
+ECO 2's bench patch (``eco/eco2/bench.patch``) was written from the
+specification and run first on release 1.1's RTL with the patched bench, in
+a scratch copy. It failed, as it must, in five of the twelve runs:
+
+.. code-block:: text
+
+   FAIL  bench        11 of 16 items passed, 57 s
+     fail run/test=directed,cases=cases,eco2_cases=eco2: ... BENCH ERROR cycle 10247: register 00 read 52450100, expected 52450101
+     fail run/test=queues: ... BENCH ERROR cycle 6633: EVENTS_LOST moved from 170 to 340 in a duplicate flood with CONTROL[1] at 1
+     fail run/test=window: ... BENCH ERROR cycle 2869: event: seen type 6 ...; expected no header-lane event expected
+     fail run/test=core_reset: ... BENCH ERROR cycle 749: register 00 read 52450100, expected 52450101
+     fail run/test=reg_reset: ... BENCH ERROR cycle 536: register 00 read 52450100, expected 52450101
+
+On ECO 2's RTL with the model's ID_VALUE left at 0x52450100, ``test=reg_reset``
+failed with ``register 00 read 52450101, expected 52450100`` (review finding
+S5), and passed with the ID set in the model, the release probe and case 8.
+All twelve runs then passed, and coverage (99.6% of lines and branches) and
+mutants (28 of 30 caught, 2 proved equivalent; 20 of 20 in control) passed on
+ECO 2's bench. The two survivors are release 1.1's (``sweep_row[2]``
+inverted and ``read_turn`` stuck at 0), explained in the bench's notes. The
+default draw held no mutant in ECO 2's own logic, so six faults were planted
+by hand in scratch copies of ECO 2's RTL (the bit not cleared by the core
+reset, the lost count taken before the take-back, the take-back for every
+event type, a bit that cannot be cleared, no read-back, no header-lane
+events), and each failed the bench in two to six runs.
+
+The bench accepts the switch of CONTROL[1] anywhere in the window that the
+interface specification states, 15 to 51 headers at one header a cycle in
+these runs, so a design that read the bit in S4 or S6 instead of S5 would
+pass it; the exact stage rests on the RTL patch and the equivalence proof.
+A write cut by a register-domain reset is checked only as applied whole or
+not at all, and the window after a register-domain reset is two ``reg_clk``
+cycles wider than the specification's.
