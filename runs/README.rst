@@ -43,4 +43,5 @@ r015   43e0ad6     signoff    +68.0        0         +7.0 (FF)        0         
 r016   62f4f27     release    +68.0        0         +7.0 (FF)        0         0      3,602        r016_release_1_3.rst
 r017   a0504bb     signoff    +70.7        0         +14.8 (FF)       0         0      3,786        r017_spare_base.rst
 r018   671870a     eco2       +68.3        0         +14.8 (FF)       0         0      3,786        r018_eco2.rst
+r019   8b3eb17     release    +68.3        0         +14.8 (FF)       0         0      3,786        r019_release_1_4.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

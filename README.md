@@ -15,7 +15,7 @@ masks only, and ECO 2 made in metal and vias on them.
 ![Release 1.4 layout](doc/layout_1_4.png)
 
 The picture is release 1.4's final layout (placement, macros and clock tree),
-drawn by `make eco2-picture` from the layout of run r018.
+drawn by `make eco2-picture` from the layout of runs r018 and r019 (the same final DEF).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes, with each
@@ -29,7 +29,7 @@ counts as signed off.
 ## Targets
 
 The specification's targets are listed below against release 1.4, the
-signed-off 850 MHz release, from its sign-off in run r018 on commit 671870a. Paths through
+signed-off 850 MHz release, from its sign-off in run r018 on commit 671870a, which the release run r019 on commit 8b3eb17 repeated with the same final DEF and passed under the release bars. Paths through
 the SRAMs, power and IR drop rest on typical-only macro views and are
 estimates.
 
@@ -42,7 +42,7 @@ estimates.
 | Register port clock, crossings | 10 ns, asynchronous, bounded to 1.176 ns | crossings check passes, 936 crossings | met |
 | Uncertainty, port budgets | 35 and 8 ps; 470, 530, 590 ps; 4 ns | sdc and constrained checks pass in all four modes | met |
 | Max transition, fanout | 70 ps data, 45 ps clock at SS, 20 | electrical check passes | met |
-| Clock insertion delay, skew | 350 ps | 185.3 ps mean arrival at SS aged, 12.5 ps skew | met |
+| Clock insertion delay, skew | 350 ps | 156.2 to 213.5 ps at SS (own check), 185.3 ps mean arrival (sign-off) | met |
 | Clock trunk layers | M6 and M7 above the leaf level | 324.9 um on M6, 364.5 um on M7 (own check) | met |
 | SLVT share | 25% of cells | 0% | met |
 | Outline | rectangle 1.5:1, 52% utilization, frozen | release 1.0's die and core (1.5003:1), 52.1% | met |
@@ -59,7 +59,10 @@ estimates.
 ## Releases
 
 The releases are listed below. Each is rebuilt from this checkout by `make
-signoff`, and its detail is in the integration notes and its run record.
+signoff`, and its detail is in the integration notes and its run record. In
+run r019, on commit 8b3eb17, every one of them was rebuilt and judged again,
+the first four to the same final DEFs as before, and each was signed off but
+release 1.3, which stays open on its goals.
 
 | Release | Commit | Configuration | Status | Run |
 |---|---|---|---|---|
@@ -67,8 +70,8 @@ signoff`, and its detail is in the integration notes and its run record.
 | 1.1, ECO 1 | 0be0b6d | `signoff/recovery_engine_eco1.toml` | signed off | r010 |
 | 1.2.1, 1.0 GHz grade | 56e4db1 | `signoff/recovery_engine_1ghz.toml` | signed off | r013 |
 | 1.3, low-power build | 62f4f27 | `signoff/recovery_engine_lp.toml` | not signed off: area and power goals open in `signoff/pending` | r016 |
-| 1.4 base, spare cells | 671870a | `signoff/recovery_engine_spare.toml` | signed off | r017 |
-| 1.4, ECO 2 on the base | 671870a | `signoff/recovery_engine_eco2.toml` | signed off | r018 |
+| 1.4 base, spare cells | 8b3eb17 | `signoff/recovery_engine_spare.toml` | signed off | r017, r019 |
+| 1.4, ECO 2 on the base | 8b3eb17 | `signoff/recovery_engine_eco2.toml` | signed off | r018, r019 |
 
 Release 1.2 (09f80cd) was the 1.0 GHz grade before its bench copy was
 corrected, and was not signed off; 1.2.1 replaced it.
