@@ -85,6 +85,11 @@ check-floorplan-selftest: $(PLACED_DEF) $(SCAN_CHAINS)
 	@python3 checks/faults/scan_chain_crossed.py $(SCAN_CHAINS) $(CHECKS)/floorplan_fault/crossed.txt
 	$(call selftest,floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),CHECK_DEF=$(CHECKS)/floorplan_fault/turned.def CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),$(CHECKS)/floorplan_fault/turned,orientation state0 .*FAIL)
 	$(call selftest,floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(CHECKS)/floorplan_fault/crossed.txt $(FLOORPLAN),$(CHECKS)/floorplan_fault/crossed,chain 15 clock .*FAIL)
+# Release 1.0's layout against the portrait table
+ifeq ($(FLOW_VARIANT) $(SPEED_GRADE),release 850mhz)
+	$(call selftest,floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),CHECK_OUTLINE=portrait CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),$(CHECKS)/floorplan_fault/portrait_aspect,core aspect \(north-south\) .*FAIL)
+	$(call selftest,floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),CHECK_OUTLINE=portrait CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),$(CHECKS)/floorplan_fault/portrait_pins,pins off their edge .*FAIL)
+endif
 
 #------------------------------------------------------------------------------
 # Derates and Vt share

@@ -15,9 +15,6 @@ source flow/settings.tcl
 # Limits
 #------------------------------------------------------------------------------
 
-set utilization_range {48.0 56.0}
-set release_die       {155.412 105.030}
-set aspect_target     1.5
 set aspect_tolerance  0.01
 set halo_um           2.0
 set channel_min_um    18.0
@@ -26,18 +23,66 @@ set chain_max_flops   500
 set top_signal_layer  7
 
 set orientations {state MY bitmap R0 event_queue R0 action_queue R0}
-set pin_edges {
-    hdr_*      west
-    cmd_*      west
-    verdict_*  east
-    action_*   east
-    event_*    east
-    reg_*      south
-    clk        south
-    rst_n      south
-    scan_*     north
-    test_mode  north
+
+#------------------------------------------------------------------------------
+# Outlines
+#------------------------------------------------------------------------------
+
+# Core and die are judged for the variants in held. Utilization is reported,
+# not judged, for those in reported, which keep release 1.0's outline (fixed
+# at RTL freeze by its 52% utilization) with other cells.
+
+# Releases 1.0 and 1.1, 1.0 GHz grade, low-power build, spare base, ECO 2
+dict set outlines landscape {
+    label        "release 1.0's"
+    aspect       {east-west 1.5}
+    core         {151.092 100.710}
+    die          {155.412 105.030}
+    held         {low_power spare}
+    utilization  {48.0 56.0}
+    reported     {low_power spare}
+    pins {
+        hdr_*      west
+        cmd_*      west
+        verdict_*  east
+        action_*   east
+        event_*    east
+        reg_*      south
+        clk        south
+        rst_n      south
+        scan_*     north
+        test_mode  north
+    }
 }
+
+# Portrait derivative, release 1.5
+dict set outlines portrait {
+    label        "release 1.5's"
+    aspect       {north-south 1.5}
+    core         {100.656 151.200}
+    die          {104.976 155.520}
+    held         {*}
+    utilization  {48.0 56.0}
+    reported     {}
+    pins {
+        hdr_*      north
+        cmd_*      north
+        verdict_*  south
+        action_*   south
+        event_*    south
+        reg_*      west
+        clk        west
+        rst_n      west
+        scan_*     east
+        test_mode  east
+    }
+}
+
+# Table of the variant, or the one that CHECK_OUTLINE names
+set outline [expr {$variant eq "portrait" ? "portrait" : "landscape"}]
+if {[info exists ::env(CHECK_OUTLINE)]} { set outline $::env(CHECK_OUTLINE) }
+if {![dict exists $outlines $outline]} { error "floorplan: no outline table $outline" }
+set table [dict get $outlines $outline]
 
 #------------------------------------------------------------------------------
 # Design
@@ -68,23 +113,50 @@ proc overlaps {a b} {
 
 proc box {rect} { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }
 
+proc listed {variant patterns} {
+    foreach pattern $patterns { if {[string match $pattern $variant]} { return 1 } }
+    return 0
+}
+
 #------------------------------------------------------------------------------
 # Outline and utilization
 #------------------------------------------------------------------------------
 
+puts [format "floorplan: %-34s %s" "outline table" "$outline (variant $variant)"]
+
 set rectangle [[$block getDieAreaPolygon] isRect]
 judge "outline" [expr {$rectangle ? "rectangle" : "polygon"}] "rectangle" $rectangle
 
+lassign [dict get $table aspect] direction aspect_target
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect      [expr {$core_width / $core_height}]
-set low         [expr {$aspect_target * (1 - $aspect_tolerance)}]
-set high        [expr {$aspect_target * (1 + $aspect_tolerance)}]
-judge "core aspect (east-west)" \
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+if {$direction eq "north-south"} {
+    set aspect     [expr {$core_height / $core_width}]
+    set die_aspect [expr {$die_height / $die_width}]
+} else {
+    set aspect     [expr {$core_width / $core_height}]
+    set die_aspect [expr {$die_width / $die_height}]
+}
+set low  [expr {$aspect_target * (1 - $aspect_tolerance)}]
+set high [expr {$aspect_target * (1 + $aspect_tolerance)}]
+judge "core aspect ($direction)" \
     [format "%.4f (%.3f x %.3f um)" $aspect $core_width $core_height] \
     [format "%.3f to %.3f" $low $high] [expr {$aspect >= $low && $aspect <= $high}]
-puts [format "floorplan: %-34s %.4f (%.3f x %.3f um)" "die aspect" \
-    [expr {double([$die dx]) / [$die dy]}] [um [$die dx]] [um [$die dy]]]
+puts [format "floorplan: %-34s %.4f (%.3f x %.3f um)" "die aspect" $die_aspect $die_width $die_height]
+
+set label [dict get $table label]
+if {[listed $variant [dict get $table held]]} {
+    lassign [dict get $table core] width height
+    judge "core ($label)" [format "%.3f x %.3f um" $core_width $core_height] \
+        [format "%.3f x %.3f um" $width $height] \
+        [expr {abs($core_width - $width) < 0.001 && abs($core_height - $height) < 0.001}]
+    lassign [dict get $table die] width height
+    judge "die ($label)" [format "%.3f x %.3f um" $die_width $die_height] \
+        [format "%.3f x %.3f um" $width $height] \
+        [expr {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001}]
+}
 
 # Cells, taps and macros over the core; fill and decap are not counted.
 set used 0.0
@@ -94,21 +166,10 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $used / ($core_width * $core_height)}]
-if {$low_power || $spare_base} {
-    # The 52% utilization fixed the outline at RTL freeze. The low-power build
-    # and the spare base keep that outline with other cells, so their core and
-    # die are held to release 1.0's and their utilization is reported, not
-    # judged.
-    lassign $fixed_core width height
-    judge "core (release 1.0's)" [format "%.3f x %.3f um" $core_width $core_height] \
-        [format "%.3f x %.3f um" $width $height] \
-        [expr {abs($core_width - $width) < 0.001 && abs($core_height - $height) < 0.001}]
-    judge "die (release 1.0's)" [format "%.3f x %.3f um" [um [$die dx]] [um [$die dy]]] \
-        [format "%.3f x %.3f um" {*}$release_die] \
-        [expr {abs([um [$die dx]] - [lindex $release_die 0]) < 0.001 && abs([um [$die dy]] - [lindex $release_die 1]) < 0.001}]
+if {[listed $variant [dict get $table reported]]} {
     puts [format "floorplan: %-34s %-30s %-20s %s" "utilization" [format "%.1f %%" $utilization] "not judged" "REPORTED"]
 } else {
-    lassign $utilization_range low high
+    lassign [dict get $table utilization] low high
     judge "utilization" [format "%.1f %%" $utilization] "$low to $high %" \
         [expr {$utilization >= $low && $utilization <= $high}]
 }
@@ -231,7 +292,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     incr pin_count
     set wanted ""
-    foreach {pattern edge} $pin_edges {
+    foreach {pattern edge} [dict get $table pins] {
         if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge }
     }
     if {$wanted eq ""} {
