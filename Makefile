@@ -247,4 +247,5 @@ include grade/grade.mk
 include lp/lp.mk
 include spare/spare.mk
 include eco/eco2/eco2.mk
+include portrait/portrait.mk
 include ci.mk

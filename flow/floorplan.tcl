@@ -83,7 +83,7 @@ set width  [expr {round($height * $aspect_ratio / $site_width) * $site_width}]
 if {[llength $fixed_core]} {
     lassign $fixed_core width height
     set rows [expr {int(round($height / $row_height))}]
-    puts "floorplan: core fixed by the speed grade"
+    puts "floorplan: core fixed by the build"
 }
 set foretold [expr {100 * ($fixed + $taps * $tap_area) / ($width * $height)}]
 
@@ -181,43 +181,84 @@ proc place_on_grid {inst x y orient {way 1}} {
     expr {$x + [$master getWidth] / double($dbu)}
 }
 
-# The queues stand on the east edge with their pins facing the logic: the
-# action queue in the south-east corner, the event queue in the north-east.
-place_on_grid $action_queue [expr {$x1 - $queue_width}] $y0 R0 -1
-place_on_grid $event_queue  [expr {$x1 - $bank_width}]  [expr {$y1 - $bank_height}] R0 -1
+if {$portrait} {
+    # The derivative's data flow runs north to south. The queues stand on the
+    # south edge, the action queue in the south-east corner below the east
+    # column and the event queue west of it across a channel that leaves the
+    # action queue's pins their way out; both have their pins west.
+    set action_x [expr {[place_on_grid $action_queue [expr {$x1 - $queue_width}] $y0 R0 -1] - $queue_width}]
+    set event_x  [expr {$action_x - $queue_channel - $bank_width}]
+    place_on_grid $event_queue $event_x $y0 R0 -1
+    set event_x  [expr {[[$event_queue getBBox] xMin] / double($dbu)}]
 
-# Each pair is a state macro (MY, pins east) facing its bitmap macro (R0, pins
-# west) across the channel. Banks 0 and 1 sit on the north edge, 2 and 3 on
-# the south edge, with a placeable slot between the two pairs of a row. The
-# field starts east of the west strip, which is left to intake and decode
-# beside the header and command pins; what is left of the width lies between
-# the field and the queues.
-set field_x    [expr {$x0 + $west_strip}]
-set north_y    [expr {$y1 - $bank_height}]
-set south_y    $y0
-foreach row {{0 1} {2 3}} {
-    set x $field_x
-    foreach bank $row {
-        set y [expr {$bank < 2 ? $north_y : $south_y}]
-        set x [place_on_grid [dict get $state_banks $bank] $x $y MY]
-        set x [place_on_grid [dict get $bitmap_banks $bank] [expr {$x + $bank_channel}] $y R0]
-        set x [expr {$x + $bank_slot}]
+    # The pairs stand in two columns, banks 0 and 1 on the west edge and 2 and
+    # 3 on the east edge, below the north strip. The two pairs of a column are
+    # parted by the slot, into which each channel opens, and the centre band
+    # between the columns and the two slots form the cross.
+    set north_y [snap_down [expr {$y1 - $north_strip - $bank_height + $macro_grid / 2}] $macro_grid]
+    set south_y [snap_down [expr {$north_y - $bank_slot - $bank_height}] $macro_grid]
+    foreach {bank y} [list 0 $north_y 1 $south_y] {
+        set x [place_on_grid [dict get $state_banks $bank] $x0 $y MY]
+        place_on_grid [dict get $bitmap_banks $bank] [expr {$x + $bank_channel}] $y R0
     }
+    foreach {bank y} [list 2 $north_y 3 $south_y] {
+        set bitmap [dict get $bitmap_banks $bank]
+        place_on_grid $bitmap [expr {$x1 - $bank_width}] $y R0 -1
+        set x [expr {[[$bitmap getBBox] xMin] / double($dbu) - $bank_channel - $bank_width}]
+        place_on_grid [dict get $state_banks $bank] $x $y MY -1
+    }
+    set band_x0 [expr {[[[dict get $bitmap_banks 0] getBBox] xMax] / double($dbu)}]
+    set band_x1 [expr {[[[dict get $state_banks 2] getBBox] xMin] / double($dbu)}]
+    set slot_y0 [expr {$south_y + $bank_height}]
+    set slot_y1 $north_y
+    set cross   [list [expr {($band_x0 + $band_x1) / 2}] [expr {($slot_y0 + $slot_y1) / 2}]]
+    puts "floorplan: centre band [format %.1f [expr {$band_x1 - $band_x0}]] um, slot [format %.1f [expr {$slot_y1 - $slot_y0}]] um,\
+          north strip [format %.1f [expr {$y1 - $north_y - $bank_height}]] um, south region [format %.1f [expr {$south_y - $y0}]] um,\
+          cross at ([format %.1f [lindex $cross 0]], [format %.1f [lindex $cross 1]])"
+} else {
+    # The queues stand on the east edge with their pins facing the logic: the
+    # action queue in the south-east corner, the event queue in the north-east.
+    place_on_grid $action_queue [expr {$x1 - $queue_width}] $y0 R0 -1
+    place_on_grid $event_queue  [expr {$x1 - $bank_width}]  [expr {$y1 - $bank_height}] R0 -1
+
+    # Each pair is a state macro (MY, pins east) facing its bitmap macro (R0, pins
+    # west) across the channel. Banks 0 and 1 sit on the north edge, 2 and 3 on
+    # the south edge, with a placeable slot between the two pairs of a row. The
+    # field starts east of the west strip, which is left to intake and decode
+    # beside the header and command pins; what is left of the width lies between
+    # the field and the queues.
+    set field_x    [expr {$x0 + $west_strip}]
+    set north_y    [expr {$y1 - $bank_height}]
+    set south_y    $y0
+    foreach row {{0 1} {2 3}} {
+        set x $field_x
+        foreach bank $row {
+            set y [expr {$bank < 2 ? $north_y : $south_y}]
+            set x [place_on_grid [dict get $state_banks $bank] $x $y MY]
+            set x [place_on_grid [dict get $bitmap_banks $bank] [expr {$x + $bank_channel}] $y R0]
+            set x [expr {$x + $bank_slot}]
+        }
+    }
+    set field_end [expr {$x - $bank_slot}]
+    set east_gap  [expr {[[$action_queue getBBox] xMin] / double($dbu) - $field_end}]
+    puts "floorplan: west strip [format %.1f $west_strip] um, field [format %.1f [expr {$field_end - $field_x}]] um,\
+          east gap [format %.1f $east_gap] um, queue [format %.1f $queue_width] um"
+    if {$east_gap < 2 * $macro_halo} { error "floorplan: no room between the bank field and the action queue" }
 }
-set field_end [expr {$x - $bank_slot}]
-set east_gap  [expr {[[$action_queue getBBox] xMin] / double($dbu) - $field_end}]
-puts "floorplan: west strip [format %.1f $west_strip] um, field [format %.1f [expr {$field_end - $field_x}]] um,\
-      east gap [format %.1f $east_gap] um, queue [format %.1f $queue_width] um"
-if {$east_gap < 2 * $macro_halo} { error "floorplan: no room between the bank field and the action queue" }
 
 # The channels' open ends get blockages, so that the placement leaves the
-# mouths to the bank routes.
+# mouths to the bank routes. In the derivative each channel opens into its
+# column's slot.
 foreach bank {0 1 2 3} {
     set state  [[dict get $state_banks $bank] getBBox]
     set bitmap [[dict get $bitmap_banks $bank] getBBox]
     set left   [expr {[$state xMax] / double($dbu) + $macro_halo}]
     set right  [expr {[$bitmap xMin] / double($dbu) - $macro_halo}]
-    set edge   [expr {($bank < 2 ? [$state yMin] : [$state yMax]) / double($dbu)}]
+    if {$portrait} {
+        set edge [expr {($bank % 2 == 0 ? [$state yMin] : [$state yMax]) / double($dbu)}]
+    } else {
+        set edge [expr {($bank < 2 ? [$state yMin] : [$state yMax]) / double($dbu)}]
+    }
     create_blockage -region [list $left [expr {$edge - $mouth_depth}] $right [expr {$edge + $mouth_depth}]]
 }
 
@@ -240,18 +281,90 @@ proc port_names {patterns} {
     return $names
 }
 
-# clk takes the middle of the south slot, where the root buffer follows it,
-# on M7 so that the trunk starts on its own layers.
-set slot_middle [expr {([[[dict get $bitmap_banks 2] getBBox] xMax] + [[[dict get $state_banks 3] getBBox] xMin]) / 2.0 / $dbu}]
-place_pin -pin_name clk -layer M7 -location [list $slot_middle 0] -force_to_die_boundary
+# The derivative's pins stand on the edges that face their logic, each bus in
+# bit order along its edge, spread evenly over the spans that no macro stands
+# behind and on the edge's two layers in turn. The spans and slot use are
+# derived in the specification.
+proc edge_ports {bases} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^([a-z_]+)(?:\[(\d+)\])?$} $name -> base bit]} { error "floorplan: port $name not read" }
+        set rank [lsearch -exact $bases $base]
+        if {$rank < 0} continue
+        lappend ports [list $rank [expr {$bit eq "" ? 0 : $bit}] $name]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ports]] { lindex $entry 2 }
+}
 
-set south_field [expr {[snap_down $field_x 1.0] - 1.0}]
-set_io_pin_constraint -region left:*   -pin_names [port_names {hdr_* cmd_*}]
-set_io_pin_constraint -region right:*  -pin_names [port_names {verdict_* action_* event_*}]
-set_io_pin_constraint -region top:*    -pin_names [port_names {scan_* test_mode}]
-set_io_pin_constraint -region bottom:[format %.2f $x0]-[format %.2f $south_field] \
-    -pin_names [port_names {reg_* rst_n reg_clk reg_rst_n}]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+proc place_edge {edge bases spans layers} {
+    global block db
+    set ports [edge_ports $bases]
+    set total 0.0
+    foreach span $spans { set total [expr {$total + [lindex $span 1] - [lindex $span 0]}] }
+    set step  [expr {$total / [llength $ports]}]
+    set die   [$block getDieArea]
+    set dbu   [$block getDbUnitsPerMicron]
+    set index 0
+    foreach name $ports {
+        set along [expr {($index + 0.5) * $step}]
+        foreach span $spans {
+            lassign $span from to
+            if {$along <= $to - $from} break
+            set along [expr {$along - ($to - $from)}]
+        }
+        set along [expr {$from + $along}]
+        set layer [lindex $layers [expr {$index % 2}]]
+        set grid  [$block findTrackGrid [[$db getTech] findLayer $layer]]
+        set tracks [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
+        set nearest [lindex $tracks 0]
+        foreach track $tracks {
+            if {abs($track - $along * $dbu) < abs($nearest - $along * $dbu)} { set nearest $track }
+        }
+        set along [expr {$nearest / double($dbu)}]
+        switch $edge {
+            north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+            south { set location [list $along 0] }
+            west  { set location [list 0 $along] }
+            east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+    puts "floorplan: $edge edge, [llength $ports] pins over [format %.1f $total] um,\
+          one every [format %.3f $step] um on [join $layers { and }]"
+}
+
+if {$portrait} {
+    # clk enters at the west slot, on the trunk layer, and runs to the root at
+    # the cross's centre.
+    place_pin -pin_name clk -layer M6 -location [list 0 [lindex $cross 1]] -force_to_die_boundary
+
+    set event_x1 [expr {[[$event_queue getBBox] xMax] / double($dbu)}]
+    place_edge north {hdr_valid hdr_port hdr_buf_tag hdr_crc_ok hdr_data cmd_valid cmd_ready cmd_opcode cmd_port
+                      cmd_exchange_id} [list [list [expr {$x0 + $pin_margin}] [expr {$x1 - $pin_margin}]]] $pin_ver_layers
+    place_edge south {verdict_valid verdict_code verdict_reason verdict_port verdict_buf_tag event_valid event_ready
+                      event_data action_valid action_ready action_data} \
+        [list [list [expr {$x0 + $pin_margin}] [expr {$event_x - $macro_halo}]] \
+              [list [expr {$event_x1 + $macro_halo}] [expr {$action_x - $macro_halo}]]] $pin_ver_layers
+    place_edge west {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata rst_n} \
+        [list [list [expr {$y0 + $pin_margin}] [expr {$south_y - $macro_halo}]]] $pin_hor_layers
+    place_edge east {scan_en test_mode scan_in scan_out} \
+        [list [list [expr {$slot_y0 + $macro_halo}] [expr {$slot_y1 - $macro_halo}]]] $pin_hor_layers
+} else {
+    # clk takes the middle of the south slot, where the root buffer follows it,
+    # on M7 so that the trunk starts on its own layers.
+    set slot_middle [expr {([[[dict get $bitmap_banks 2] getBBox] xMax] + [[[dict get $state_banks 3] getBBox] xMin]) / 2.0 / $dbu}]
+    place_pin -pin_name clk -layer M7 -location [list $slot_middle 0] -force_to_die_boundary
+
+    set south_field [expr {[snap_down $field_x 1.0] - 1.0}]
+    set_io_pin_constraint -region left:*   -pin_names [port_names {hdr_* cmd_*}]
+    set_io_pin_constraint -region right:*  -pin_names [port_names {verdict_* action_* event_*}]
+    set_io_pin_constraint -region top:*    -pin_names [port_names {scan_* test_mode}]
+    set_io_pin_constraint -region bottom:[format %.2f $x0]-[format %.2f $south_field] \
+        -pin_names [port_names {reg_* rst_n reg_clk reg_rst_n}]
+    place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+}
 
 # A speed grade takes every signal pin of release 1.0's floorplan as it
 # stands, shape, layer and status, so that it drops into the same slot. The

@@ -144,18 +144,22 @@ puts "scan: [llength $core_flops] core_clk flops, [llength $reg_flops] reg_clk f
 
 # Each domain is cut into strips of equal count by x. A chain runs down the
 # west half of its strip and back up the east half, from and to the north edge
-# where its ports are.
+# where its ports are. The derivative's scan ports are on the east edge, so
+# its strips are cut by y, and a chain runs west along the south half of its
+# strip and back east along the north half.
 proc order_chains {flops count} {
+    set across [expr {$::portrait ? 2 : 1}]
+    set along  [expr {$::portrait ? 1 : 2}]
     set placed [lmap inst $flops { list $inst {*}[centre $inst] }]
-    set placed [lsort -integer -index 1 $placed]
+    set placed [lsort -integer -index $across $placed]
     set size   [expr {int(ceil([llength $placed] / double($count)))}]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set strip [lrange $placed [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
         set half  [expr {[llength $strip] / 2}]
-        set down  [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-        set up    [lsort -integer -index 2 [lrange $strip $half end]]
-        lappend chains [lmap item [concat $down $up] { lindex $item 0 }]
+        set out   [lsort -integer -decreasing -index $along [lrange $strip 0 [expr {$half - 1}]]]
+        set back  [lsort -integer -index $along [lrange $strip $half end]]
+        lappend chains [lmap item [concat $out $back] { lindex $item 0 }]
     }
     return $chains
 }

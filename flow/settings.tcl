@@ -17,8 +17,11 @@ set variant release
 if {[info exists ::env(FLOW_VARIANT)]} { set variant $::env(FLOW_VARIANT) }
 set low_power [expr {$variant eq "low_power"}]
 # The spare variant builds release 1.1's function again with release 1.1's
-# settings and adds spare cells, as the base of release 1.4.
-set spare_base [expr {$variant eq "spare"}]
+# settings and adds spare cells, as the base of release 1.4. The portrait
+# variant is release 1.5, release 1.4's function on a portrait outline with
+# its own floorplan, pins, grid and tree, and the same spare cells.
+set portrait   [expr {$variant eq "portrait"}]
+set spare_base [expr {$variant in {spare portrait}}]
 
 # The layout tool's own commands stand behind hooks that the tool layer gives.
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
@@ -91,6 +94,9 @@ set core_margin     2.16
 # A speed grade and the later builds keep release 1.0's core, width and
 # height in um, so that they drop into the same slot; release 1.0 sizes its own.
 set fixed_core      [expr {$grade eq "850mhz" && $variant eq "release" ? {} : {151.092 100.710}}]
+# The derivative keeps release 1.0's core area turned to 1.5:1 north-south,
+# 1,864 sites by 560 rows.
+if {$portrait} { set fixed_core {100.656 151.200} }
 set site            asap7sc7p5t
 set row_height      0.270
 set site_width      0.054
@@ -103,6 +109,11 @@ set bank_slot       20.0
 set macro_halo      2.0
 set pin_inset       0.018
 set mouth_depth     6.0
+# The derivative's north strip above the bank field, with the halo, and the
+# channel between its two queues that leaves the action queue's pins free.
+set north_strip     12.0
+set queue_channel   18.0
+set pin_margin      0.5
 
 set tap_cell        TAPCELL_ASAP7_75t_R
 set tap_distance    25
