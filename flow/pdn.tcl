@@ -32,14 +32,14 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 
 # The bump columns alternate between the rails every half pitch, centred on
-# the core with VDD a quarter pitch west of the centre, and each column gets
+# the core with VDD the given offset west of the centre, and each column gets
 # two M9 straps. The westmost column, of either rail, sets the offset.
 set core_box  [[ord::get_db_block] getCoreArea]
 set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
 set core_x    [expr {[$core_box xMin] / double($dbu)}]
 set centre_x  [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
 set half      [expr {$bump_pitch / 2}]
-set vdd_x     [expr {$centre_x - $bump_pitch / 4 - $core_x}]
+set vdd_x     [expr {$centre_x - $vdd_column_offset - $core_x}]
 set column    [expr {$vdd_x - floor($vdd_x / $half) * $half}]
 if {$column - $pair_gap / 2 < $top_width} { set column [expr {$column + $half}] }
 set first     [expr {round(($vdd_x - $column) / $half) % 2 ? "GROUND" : "POWER"}]

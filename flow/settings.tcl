@@ -182,6 +182,12 @@ set top_width       1.6
 set bump_pitch      40.0
 set bump_pad        16.0
 set pair_gap        6.0
+# VDD's column nearest the centre lies a quarter pitch west of it, so that
+# the columns of both rails sit evenly about the centre. The derivative's
+# narrower die takes five columns, VDD at the centre and both edges: with VDD
+# a quarter pitch west, its westmost column stood 35 um from the west bank
+# column, whose state macro read 1.57% of drop (run r020).
+set vdd_column_offset [expr {$portrait ? 0.0 : $bump_pitch / 4}]
 
 #------------------------------------------------------------------------------
 # Placement
