@@ -217,12 +217,14 @@ $(FINAL)_leakage.rpt: $(FINAL).def flow/leakage.tcl flow/settings.tcl constraint
 
 # The README's picture: placement, macros and clock, without signal wires.
 LAYOUT_PICTURE ?= doc/layout.png
+# The portrait derivative's picture is as tall as the landscape ones are wide.
+LAYOUT_PICTURE_WIDTH ?= 640
 
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE)
 
 $(LAYOUT_PICTURE): $(FINAL).def flow/picture.tcl
-	$(call run,readme picture,STAGE=final PICTURE_DEF=$(FINAL).def PICTURE_OUT=$@ PICTURE_WIDTH=640 PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/final/readme_picture.log)
+	$(call run,readme picture,STAGE=final PICTURE_DEF=$(FINAL).def PICTURE_OUT=$@ PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/final/readme_picture.log)
 
 #------------------------------------------------------------------------------
 # Checks

@@ -98,7 +98,7 @@ portrait-views: portrait-synth
 	$(PORTRAIT_MAKE) VIEWS=$(PORTRAIT_VIEWS) views
 
 portrait-picture: portrait-synth
-	$(PORTRAIT_MAKE) LAYOUT_PICTURE=doc/layout_1_5.png layout-picture
+	$(PORTRAIT_MAKE) LAYOUT_PICTURE=doc/layout_1_5.png LAYOUT_PICTURE_WIDTH=440 layout-picture
 
 handoff-1.5: portrait-handoff
 	@mkdir -p build/release-1.5

@@ -79,6 +79,22 @@ recovery_engine_lp,setup_slack_ns,0.067966
 recovery_engine_lp,synth_cells,15327
 recovery_engine_lp,timed_endpoints,36872
 recovery_engine_lp,wire_length_um,230562
+recovery_engine_portrait,bench_cycles,21905
+recovery_engine_portrait,bench_headers_per_cycle,1
+recovery_engine_portrait,bench_verdict_latency_cycles,8
+recovery_engine_portrait,cell_area_um2,3747.8
+recovery_engine_portrait,core_area_um2,15219.2
+recovery_engine_portrait,die_area_um2,16325.9
+recovery_engine_portrait,excepted_endpoints,5080
+recovery_engine_portrait,exceptions,16
+recovery_engine_portrait,hold_slack_ns,0.014675
+recovery_engine_portrait,max_delays_ns,1.176
+recovery_engine_portrait,period_ns,1.176
+recovery_engine_portrait,power_mw,35.2231
+recovery_engine_portrait,setup_slack_ns,0.052445
+recovery_engine_portrait,synth_cells,15226
+recovery_engine_portrait,timed_endpoints,37032
+recovery_engine_portrait,wire_length_um,210823
 recovery_engine_spare,bench_cycles,21905
 recovery_engine_spare,bench_headers_per_cycle,1
 recovery_engine_spare,bench_verdict_latency_cycles,8
