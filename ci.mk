@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/recovery_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco1-function ci-grade-function ci-lp-function ci-early ci-grade ci-lp \
-        ci-spare-function ci-eco2-function ci-spare
+        ci-spare-function ci-eco2-function ci-spare ci-portrait-function ci-portrait
 
 # Function first, release 1.0's, ECO 1's and the 1.0 GHz grade's, then the
 # flow through placement, its equivalence with the RTL, the early sign-off of
@@ -17,9 +17,10 @@ CI_CHECKS      = lock,design,bench,coverage,mutants
 # byte, which ci-eco1-function runs, so they are not run a second time; the
 # same holds for the spare base. ECO 2's bench runs on its patched copy, and
 # the base's flow through placement with its early sign-off and floorplan
-# targets.
+# targets. The portrait derivative's bench runs on its own patched copy, and
+# its flow through placement with its early sign-off and placed checks.
 ci: ci-function ci-eco1-function ci-grade-function ci-lp-function ci-spare-function ci-eco2-function \
-    place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp ci-spare
+    ci-portrait-function place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp ci-spare ci-portrait
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
@@ -48,6 +49,12 @@ ci-eco2-function: eco2-sources
 ci-spare: spare-early
 	$(SPARE_MAKE) checks-placed
 
+ci-portrait-function: portrait-sources
+	signoff run $(PORTRAIT_CONFIG) --only lock,design,bench --out build/signoff/ci_portrait_function
+
+ci-portrait: portrait-early
+	$(PORTRAIT_MAKE) checks-placed
+
 ci-early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early
 
@@ -59,9 +66,9 @@ ci-early: $(BUILD)/place/place.odb
 
 # Every stage of release 1.0 to GDS, then the sign-off command, the project's
 # own checks and the readback of the resolved constraints; then ECO 1 on that
-# database, the 1.0 GHz grade, the low-power build, the spare base and ECO 2
-# on the base, each with its own sign-off and the same checks, and last the
-# census of both 850 MHz layouts.
+# database, the 1.0 GHz grade, the low-power build, the spare base, ECO 2
+# on the base and the portrait derivative, each with its own sign-off and the
+# same checks, and last the census of both 850 MHz layouts.
 # The checks run even
 # when a sign-off fails, so every verdict is seen.
 SIGNOFF_FLAGS ?=
@@ -76,5 +83,6 @@ signoff: signoff-inputs handoff
 	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) spare-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) portrait-signoff || status=1; \
 	$(MAKE) census || status=1; \
 	exit $$status
