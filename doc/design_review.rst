@@ -319,11 +319,14 @@ makes ECO 2 (CONTROL[1], duplicate events off) on it in metal and vias only.
 Its plan was reviewed in the same way before the base was fixed, and the
 findings below were taken into it. The runs and checks named are those of
 ``signoff/recovery_engine_spare.toml`` and ``signoff/recovery_engine_eco2.toml``.
+Release 1.4's documents numbered these rows S1 to S5. They are B1 to B5 here,
+so that they are not taken for the second set of cases of section 1 or for
+the pipeline stages.
 
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
 +======+==============================================+==========+==========================================+================================+
-| S1   | The event gate was planned in S4, on release | serious  | CONTROL[1] is read in S5 on register     | ECO 2's setup at SS aged and   |
+| B1   | The event gate was planned in S4, on release | serious  | CONTROL[1] is read in S5 on register     | ECO 2's setup at SS aged and   |
 |      | 1.1's worst path. The S4 logic that drives   |          | outputs: it takes back the registered    | fresh, with the worst path     |
 |      | the event push and type holds                |          | push when the registered type is         | through the new gates in run   |
 |      | verdict_reason[2] at 56.2 ps (r010); three   |          | DUPLICATE_FRAME, ahead of the staging's  | r018; the bench's write in     |
@@ -334,7 +337,7 @@ findings below were taken into it. The runs and checks named are those of
 |      | netlist alone fails the register-by-register |          |                                          |                                |
 |      | equivalence.                                 |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S2   | ECO 1's method cannot fit the spares.        | serious  | ECO 2's RTL is a few new terms on        | ECO 2's frozen check (base     |
+| B2   | ECO 1's method cannot fit the spares.        | serious  | ECO 2's RTL is a few new terms on        | ECO 2's frozen check (base     |
 |      | Copying each changed register's whole fan-in |          | existing nets: each changed register's   | layers, pins, pin order,       |
 |      | cone brings the S4 decision (hundreds of     |          | old next state combined with new logic   | outline) and equivalence       |
 |      | gates) and a select of 15 sources, while the |          | of register outputs and existing nets,   | against the patched RTL; the   |
@@ -344,7 +347,7 @@ findings below were taken into it. The runs and checks named are those of
 |      |                                              |          | spares, and the old nets' loads move to  |                                |
 |      |                                              |          | the new outputs.                         |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S3   | A 25 um island radius repeats ECO 1's        | serious  | Both radii are derived from the slew of  | the base's spare report        |
+| B3   | A 25 um island radius repeats ECO 1's        | serious  | Both radii are derived from the slew of  | the base's spare report        |
 |      | failing tap. In r009 a 30 um tap on a flop's |          | a tap at SS (specification, section      | (farthest cell 7.0 um from a   |
 |      | QN reached 151 ps against the 70 ps limit    |          | 23.1): a buffer grid puts a spare buffer | buffer, seen failing on a bad  |
 |      | and cost 39 ps of setup. SDFHx1's QN reaches |          | within 8 um of every standard cell, a    | input); ECO 2's electrical     |
@@ -353,7 +356,7 @@ findings below were taken into it. The runs and checks named are those of
 |      | beside the tapped net, is barred in metal    |          | driver, and every tap's length and slew  |                                |
 |      | only.                                        |          | are reported.                            |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S4   | New case files in the locked folder break    | serious  | ECO 2's cases are in tests/cases/eco2/,  | make signoff on every          |
+| B4   | New case files in the locked folder break    | serious  | ECO 2's cases are in tests/cases/eco2/,  | make signoff on every          |
 |      | four releases. The locked bench reads        |          | which only ECO 2's bench copy reads,     | configuration with the earlier |
 |      | tests/cases/case_NN.txt from 1 until a file  |          | through a plusarg; the project's         | benches unchanged; ECO 2's     |
 |      | is missing, so a case_15.txt that writes     |          | tests/cases stay equal to the lock.      | bench                          |
@@ -361,10 +364,73 @@ findings below were taken into it. The runs and checks named are those of
 |      | releases 1.0, 1.1, the low-power build and   |          |                                          |                                |
 |      | the grade's copy.                            |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S5   | The ID is fixed in the locked bench and      | serious  | ECO 2's bench patch sets the ID in the   | ECO 2's bench, test=reg_reset, |
+| B5   | The ID is fixed in the locked bench and      | serious  | ECO 2's bench patch sets the ID in the   | ECO 2's bench, test=reg_reset, |
 |      | model, not only in a case. The release probe |          | model, in the release probe and in its   | seen failing with the model's  |
 |      | of test=reg_reset expects exactly 0x52450100 |          | copy of case 8.                          | ID left unchanged (run r018)   |
 |      | and the model's ID_VALUE is the same, so ECO |          |                                          |                                |
 |      | 2's RTL would fail with 'returned 52450101,  |          |                                          |                                |
 |      | expected 52450100', as in G4.                |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+
+6. The portrait derivative
+==========================
+
+The portrait derivative (``recovery_engine_portrait``, release 1.5) is release
+1.4's function on a portrait outline of 1.5:1 north-south, for a chip that
+places the engine in a column. Headers and commands enter on the north edge,
+and verdicts, actions and events leave on the south edge. Its plan was
+reviewed in the same way before its layout was begun, and the findings below
+were taken into it. The runs and checks named are those of
+``signoff/recovery_engine_portrait.toml``.
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| P1   | The specification fixes a 1.5:1 east-west    | serious  | The derivative's outline and pin edges   | the floorplan check (CI) on    |
+|      | outline and the edge of every interface. The |          | are its own requirements, stated in its  | every configuration (the       |
+|      | floorplan check held an aspect of 1.5 within |          | locked limits and in the specification's | derivative's judged            |
+|      | 1% and one table of pin edges, so the        |          | section 24. The floorplan check reads    | north-south, the others        |
+|      | planned core (100.656 by 151.200 um, an      |          | the aspect and the pin edges             | east-west); its self-test,     |
+|      | aspect of 0.666) failed it and all 687 pins  |          | of each configuration. Releases 1.0 to   | which applies the derivative's |
+|      | stood on the wrong edge. The locked limits   |          | 1.4 keep the specification's, and every  | table to release 1.0's layout  |
+|      | of release 1.1, on which the derivative's    |          | other target is unchanged, the 1%        | and fails                      |
+|      | are based, also state 1.5:1 east-west. The   |          | tolerance and 52% utilization among      |                                |
+|      | derivative could pass only by editing the    |          | them.                                    |                                |
+|      | check or the specification's targets.        |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| P2   | A die window of 16,270 to 16,380 um2 does    | minor    | The outline is fixed at 1,864 sites by   | the goal on ``die_area_um2``;  |
+|      | not fix the outline. It passes the landscape |          | 560 rows, a core of 100.656 x 151.200 um | the floorplan check's core and |
+|      | die (16,322.9 um2), a core one row taller    |          | in a die of 104.976 x 155.520 um         | die; runs r020 and r021        |
+|      | (16,354.2) or one row shorter (16,297.5),    |          | (16,325.9 um2). The locked window is     |                                |
+|      | and six more site columns (16,376.3).        |          | 16,323 to 16,329 um2, as narrow as       |                                |
+|      |                                              |          | release 1.0's.                           |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| P3   | Pin density does not carry over on the south | minor    | The specification gives each edge's      | the floorplan check's pin      |
+|      | and east edges. The action queue (33.25 um)  |          | usable span and slot use. Pins stand     | sides; the routing check of    |
+|      | and the event queue stand on the south edge, |          | beside the queues, not under them.       | run r021;                      |
+|      | and no pin may lie behind a macro, so its    |          |                                          | the pin map by edge in the     |
+|      | 344 pins share about 53 to 65 um, 28 to 36%  |          |                                          | integration notes              |
+|      | of the slots against 18% released. On the    |          |                                          |                                |
+|      | east edge about 37 um of 155.5 um is free    |          |                                          |                                |
+|      | for the 34 scan and test pins.               |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| P4   | Release 1.4 and the derivative would both    | minor    | The derivative reads 0x52450200. Its     | the derivative's bench,        |
+|      | read 0x52450101. A first metal fix on either |          | second byte (02) marks the portrait      | test=reg_reset, seen failing   |
+|      | makes it 0x52450102, and firmware cannot     |          | derivative and its low byte counts the   | with release 1.4's ID (the     |
+|      | tell which base it runs on.                  |          | metal revisions of its own base. An RTL  | bench run of run r021)         |
+|      |                                              |          | patch of the ID constant is applied      |                                |
+|      |                                              |          | after ECO 2's, and a bench patch written |                                |
+|      |                                              |          | from the interface specification sets    |                                |
+|      |                                              |          | the ID in the model, the release probe   |                                |
+|      |                                              |          | and the copies of the cases that read    |                                |
+|      |                                              |          | it.                                      |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+The other budgets of the derivative held when they were recomputed. The
+farthest bank pin lies 85.7 um from the centre of the cross of slots and
+centre band, against 86.6 um from the released centre band, so the loop and
+the macro read paths keep their wire lengths. The farthest clock sink lies
+146 um from the root, against 128 um released, and the static IR drop rises
+to about 0.9%. The north strip and the tracks through the slots and the
+centre band also held.

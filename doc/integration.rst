@@ -1236,6 +1236,27 @@ base's.
 19. Release history
 ===================
 
+The ID register (address 0x00) tells the releases apart only as far as the
+table below shows. Its second byte tells the portrait derivative (02) from the
+landscape engine (01), and its low byte counts the metal revisions of each
+base.
+
+==========  ===================================================================
+ID          Releases that read it
+==========  ===================================================================
+0x52450100  1.0, 1.1 (ECO 1), 1.2 and 1.2.1 (the 1.0 GHz grade), 1.3 (the
+            low-power build) and the spare-cell base of release 1.4
+0x52450101  1.4 (ECO 2)
+0x52450200  1.5 (the portrait derivative)
+==========  ===================================================================
+
+Firmware therefore cannot tell release 1.0 from release 1.1, the grade, the
+low-power build or the spare-cell base by the ID. The grade's RTL patch
+changes only the clock period in the package, and ECO 1's patch leaves the ID
+constant as it is. ECO 2 sets bit 0, and the derivative's patch, applied after
+ECO 2's, sets the ID to 0x52450200, so that a later metal revision of either
+base still reads differently from the other.
+
 The releases before 1.4 are described below as they were released, with the run records that hold their figures. Section numbers and file names in it are those of the release.
 
 19.1 Release 1.3, the low-power build at 850 MHz

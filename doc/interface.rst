@@ -289,9 +289,12 @@ The registers are listed below. Addresses are word addresses.
 =====  ================  ======  ======  ============  ===========================================
 Addr   Name              Domain  Access  Reset         Meaning
 =====  ================  ======  ======  ============  ===========================================
-0x00   ID                reg     RO      0x52450101    block identifier and version, [7:0] metal
-                                         (before 1.4:  revision
-                                         0x52450100)
+0x00   ID                reg     RO      0x52450101    block identifier and version, [15:8] base
+                                         (before 1.4:  (01 landscape engine, 02 portrait
+                                         0x52450100;   derivative), [7:0] metal revision of
+                                         portrait      that base
+                                         derivative:
+                                         0x52450200)
 0x01   STATUS            reg     RO      from core     [0] core not ready (in reset or sweeping),
                                                        synchronized to reg_clk
 0x10   CONTROL           core    RW      0x00000001    [0] scanner enable, [1] duplicate events

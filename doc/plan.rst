@@ -1433,3 +1433,180 @@ a long new net hops through spare buffers of at most 28 um each, 14 um from a
 gate of the smallest drive. The loads of the replaced nets move to the new
 outputs, the used spares leave their ties, which stay, and only the changed
 nets are routed again.
+
+
+24. Release 1.5, the portrait derivative
+========================================
+
+Release 1.5, ``recovery_engine_portrait``, is release 1.4's function on a
+portrait outline, for a chip that places the engine in a column with the
+receive buffer's header path to its north and the transmit frame builder and
+firmware interface to its south. It is a new base and not a drop-in for
+releases 1.0 to 1.4: its outline, pins, floorplan, power grid and clock tree
+are its own, while its function, registers and port list are release 1.4's.
+Releases 1.0 to 1.4 keep the outline and edges of sections 15 and 19.
+
+24.1 Targets and ID
+-------------------
+
+The derivative departs on purpose from the outline of 1.5:1 east-west and
+from the edges of sections 15 and 19.2. Its outline and pin edges are its own
+requirements, stated here and in its locked limits, and the floorplan check
+reads the aspect and the pin edges of each configuration from a table of its
+own. Every other target is the specification's and unchanged, the aspect
+tolerance of 1% and the utilization of 52% among them.
+
+=====================  ====================================  ====================================
+Target                 Releases 1.0 to 1.4                   Release 1.5
+=====================  ====================================  ====================================
+outline                1.5:1 east-west                       1.5:1 north-south
+headers, commands      west edge                             north edge
+verdicts, actions,     east edge                             south edge
+events
+register port, clocks  south edge                            west edge
+and resets
+scan and test          north edge                            east edge
+die area               16,320 to 16,326 um2                  16,323 to 16,329 um2
+=====================  ====================================  ====================================
+
+Two bases of one function must be told apart, because a metal fix on either
+raises only the low byte of the ID. The derivative's ID reads 0x52450200: bits
+15 to 8 tell the portrait derivative (02) from the landscape engine (01), and
+bits 7 to 0 count the metal revisions of its own base. This is the
+derivative's only change of function. It is made as an RTL patch of the ID
+constant applied after ECO 2's to a copy, and the bench patch applied after
+ECO 2's sets the same value in the model, the release probe of test=reg_reset
+and the copies of case 8 and of ECO 2's first case.
+
+The derivative's RTL is synthesized afresh at 850 MHz with release 1.1's flow
+settings, laid out by the same stage scripts under the flow variable
+``variant`` set to ``portrait``, and carries spare islands and the spare
+buffer grid of section 23.1, placed by the same script with the same radii,
+mix and tie limit. Its port list is held to release 1.4's final netlist by the
+``[frozen]`` table of its sign-off.
+
+24.2 Outline
+------------
+
+The core keeps release 1.0's area, which 52% utilization of the same cells
+gave (section 19.1), turned to 1.5:1 north-south and snapped to sites and
+rows.
+
+=========================================================  =====================
+Item                                                       Value
+=========================================================  =====================
+release 1.0's core at 52% utilization                      15,216 um2
+width, (15,216 / 1.5) ^ 0.5 = 100.72 um, in sites of       1,864 sites,
+0.054 um                                                   100.656 um
+height, 1.5 x 100.656 = 150.98 um, in rows of 0.270 um     560 rows, 151.200 um
+core                                                       15,219 um2,
+                                                           aspect 1.502
+die, with release 1.0's margins of 2.16 um                 104.976 x 155.520 um,
+                                                           16,325.9 um2
+=========================================================  =====================
+
+24.3 Floorplan
+--------------
+
+The floorplan follows the data flow from north to south, as listed below.
+Macros stand on the grid of 2.16 um on which rows and M4 tracks meet.
+
+==============  ==================================================================================
+Region          Contents
+==============  ==================================================================================
+north strip     header and command pins and input registers, 11.8 um from the core's top to the
+                bank field, halo included; the intake's decode runs down the north end of the
+                centre band
+bank field      four bank pairs as in section 15, each a state macro (MY, pins east) facing its
+                bitmap macro (R0, pins west) across a channel of 18.1 um, in two columns: banks 0
+                and 1 on the west edge, 2 and 3 on the east edge, bank 0 and 2 above 1 and 3. The
+                two pairs of a column are parted by a slot of 20.4 um at the same height in both
+                columns, and each channel opens into its column's slot
+cross           the centre band of 30.4 um between the columns (26.4 um of rows) and the two
+                slots, holding the S3 merge, the S4 loops of both lanes and the qualifier table,
+                with the clock root near its centre at (52.4, 97.8) um
+south region    51.8 um below the bank field. The action queue (R0, pins west) in the south-east
+                corner below the east column, the event queue (R0, pins west) west of it across a
+                channel of 18 um that leaves the action queue's pins their way out, the action
+                builder and verdict output west of the queues, and the register port logic and
+                crossings in the south-west corner below the west column, beside the ``reg_`` pins
+==============  ==================================================================================
+
+The farthest bank pin lies 85.5 um from the cross's centre, against 86.6 um
+from the centre of release 1.0's band, so the one-cycle loop and the macro
+read paths see the same wire lengths. Placement keep-outs cover the macro
+halos and the mouth of each bank channel on the side of its slot. The
+channel between the queues is 18 um wide so that its rows keep 14 um after
+the halos and get taps. The action queue's pins lie in the lower 35 um of its
+west edge, so an event queue beside it across the halos alone would have
+closed them in.
+
+24.4 Pins by edge
+-----------------
+
+Each edge holds its pins on two layers in turn, on every second track or
+wider (0.096 um on M4 and M5, 0.128 um on M6 and M7), spread evenly over
+the spans that no macro stands behind, with each bus in bit order along its
+edge. The pins per edge are listed below, with the share of the slots of the
+used span.
+
+=====  =========================================  ====  =======================  ======  ==========
+Edge   Interfaces, in order                       Pins  Used span                Layers  Slots used
+=====  =========================================  ====  =======================  ======  ==========
+north  headers, commands, west to east            230   99.7 um                  M5, M7  12.7%
+south  verdicts, events, actions, west to east    344   52.5 um, west of the     M5, M7  36.0%
+                                                        event queue (38.1 um)
+                                                        and between the queues
+                                                        (14.4 um)
+west   register port, then rst_n, south to north  78    49.3 um beside the       M4, M6  8.7%
+                                                        register corner
+west   clk                                        1     at the west slot, M6     M6
+east   scan and test, south to north              34    16.4 um, the east slot   M4, M6  11.4%
+=====  =========================================  ====  =======================  ======  ==========
+
+The east edge has about 37 um free of macros (the north strip, the east slot
+and the strip between the action queue and the east column), of which the
+slot serves the scan chains, cut by height (section 24.6). The action pins
+lie closest to the action queue and its prefetch register, the event pins
+next to them and the verdict pins furthest west, on the way from the cross.
+
+24.5 Power grid
+---------------
+
+The grid keeps the layers and pitches of section 17: M1 and M2 rails, M5
+straps of 0.12 um every 2.7 um that also reach the macros' M4 rails, M6 and
+M7 for the via stacks alone, M8 straps of 0.8 um every 5 um and M9 pairs of
+1.6 um under each bump column. The bump sites are 40 um apart for each rail,
+VSS half a pitch from VDD both ways. Release 1.0's die places VDD's column a
+quarter pitch west of the centre, which sets the columns of both rails evenly
+about it. The derivative's die, 105 um wide, holds five columns at the half
+pitch of 20 um, and it places VDD's at the centre, so that VDD takes the
+centre and both edges and every macro lies within about 12 um of a VDD
+column and 24 um of a VSS column. The sites are listed below.
+
+=====  =====================  ==================================  =====
+Rail   Columns (x, um)        Rows (y, um)                        Sites
+=====  =====================  ==================================  =====
+VDD    12.5, 52.5, 92.5       27.8, 67.8, 107.8, 147.8            12
+VSS    32.5, 72.5             7.8, 47.8, 87.8, 127.8              8
+=====  =====================  ==================================  =====
+
+Release 1.0's die holds 12 sites of each rail. The derivative's columns are
+fewer and its macros reach the edges, so the static drop was expected near
+0.9% of the supply against release 1.0's 0.62%, under the limit of 2% per
+rail. With release 1.0's placement of the columns (VDD at 42.5 and 82.5 um)
+the west bank column's state macros lay 32 to 40 um from VDD and read 1.57%
+(run r020).
+
+24.6 Clock and scan
+-------------------
+
+``clk`` enters on M6 at the west slot. The tree's root buffer stands at the
+pin and its trunk runs on M6 through the slot to the first branch near the
+cross's centre, and the trunks run on M6 and M7 only, as in section 16.1. The
+farthest sink lies about 146 um from the cross's centre (128 um in release
+1.0), within the insertion delay of 350 ps.
+
+The scan ports are on the east edge, so each clock domain is cut into strips
+by height, and a chain runs west along the south half of its strip and back
+east along the north half, from and to the east slot.

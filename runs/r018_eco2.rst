@@ -261,7 +261,7 @@ a scratch copy. It failed, as it must, in five of the twelve runs:
 
 On ECO 2's RTL with the model's ID_VALUE left at 0x52450100, ``test=reg_reset``
 failed with ``register 00 read 52450101, expected 52450100`` (review finding
-S5), and passed with the ID set in the model, the release probe and case 8.
+B5), and passed with the ID set in the model, the release probe and case 8.
 All twelve runs then passed, and coverage (99.6% of lines and branches) and
 mutants (28 of 30 caught, 2 proved equivalent; 20 of 20 in control) passed on
 ECO 2's bench. The two survivors are release 1.1's (``sweep_row[2]``
