@@ -20,7 +20,9 @@ figures, r015 the attempts at the low-power build's goals (figures of the
 build that release 1.3 takes), and r016 the sign-off of release 1.3, the
 low-power build, with releases 1.0 to 1.2.1 again. Run r017 is the spare-cell
 base of release 1.4, r018 ECO 2 made on it in metal and vias only, and r019
-the release run of release 1.4, with every earlier release again.
+the release run of release 1.4, with every earlier release again. Runs r020
+and r021 are of the portrait derivative (release 1.5): its first floorplan,
+and its sign-off with the bump columns that r020 showed it needed.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -44,4 +46,6 @@ r016   62f4f27     release    +68.0        0         +7.0 (FF)        0         
 r017   a0504bb     signoff    +70.7        0         +14.8 (FF)       0         0      3,786        r017_spare_base.rst
 r018   671870a     eco2       +68.3        0         +14.8 (FF)       0         0      3,786        r018_eco2.rst
 r019   8b3eb17     release    +68.3        0         +14.8 (FF)       0         0      3,786        r019_release_1_4.rst
+r020   e384e0f     signoff    +54.5        0         +14.6 (FF)       0         0      3,722        r020_portrait_first_floorplan.rst
+r021   f8ef17c     signoff    +52.4        0         +14.7 (FF)       0         0      3,748        r021_portrait_signoff.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

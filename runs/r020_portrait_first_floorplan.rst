@@ -27,15 +27,17 @@ Figure                            r020        spare base   release 1.0
 placed setup WNS, SS aged (ps)    +38.6       +33.9        +17.2
 placed TNS (ps)                   0           0            0
 setup WNS after the tree (ps)     +36.2       n/a          n/a
-congested global-route cells      7           36           69
+gcell edges into the reserve      7           36           69
 routed wire length (um)           209,981     222,426      n/a
 router violations                 0           0            0
 ================================  ==========  ===========  ==============
 
-The seven congested cells hold one or two routes over a capacity of one or
-two, on the horizontal layers above the bitmap macro of bank 0 (x 31.9 to
-34.8 um) and the state macro of bank 2 (x 69.5 to 75.8 um), where M1 to M4
-are blocked. No cell overflowed after repair. The worst placed paths were the
+The seven congested cells are gcell edges that exceed the adjusted
+capacity by one track each, into the share kept back for pin access, and all
+have free tracks (GRT-9010), so none overflowed. They lie on the horizontal
+layers above the bitmap macro of bank 0 (x 31.9 to 34.8 um) and the state
+macro of bank 2 (x 69.5 to 75.8 um), where M1 to M4 are blocked. The
+landscape builds' counts are of the same kind. The worst placed paths were the
 register crossings to ``core_read_data`` (405 ps within their 1.176 ns bound)
 and, in the core clock, the S4 loop of the header lane:
 
