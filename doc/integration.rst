@@ -19,7 +19,9 @@ a ten-year grade at 100 C junction and full duty (section 7).
 
 These notes describe release 1.0, commit b3929d5, and section 15 gives what
 release 1.1 (ECO 1) changes for integration. Section 16 gives the 1.0 GHz
-grade and section 17 the low-power build of release 1.3. Release 1.0's release run r007
+grade and section 17 the low-power build of release 1.3. Section 18 gives
+release 1.4 (ECO 2 on the spare-cell base), section 19 the portrait derivative
+of release 1.5, and section 20 the release history. Release 1.0's release run r007
 built that commit from a clean checkout and gave SIGNOFF PASS with 30 checks
 passed, both in the whole run and at the release bars, and the project's own
 checks passed on the same layout. The RTL is frozen at commit 9033fae. The
@@ -1231,9 +1233,291 @@ or odd length as in the base, so the polarity of each ``scan_out`` is the
 base's.
 
 
+19. Release 1.5, the portrait derivative
+========================================
+
+Release 1.5 (``recovery_engine_portrait``) is release 1.4's function on an
+outline of 1.5:1 north-south, for a chip that places the engine in a column
+with the receive buffer's header path to its north and the transmit frame
+builder and firmware interface to its south (the specification, section 24).
+It is a new base and not a drop-in for releases 1.0 to 1.4, because its
+outline, pins, floorplan, power grid, clock tree and scan chains are its own.
+Its function, registers, port list, firmware rules, resets, clocks, port
+budgets and verdict latency are release 1.4's, CONTROL[1] included, but for
+the ID, which reads 0x52450200 (section 20). The ``[frozen]`` table of its
+sign-off, ``signoff/recovery_engine_portrait.toml``, holds its port list to
+release 1.4's final netlist. The figures below are from run r021, the
+derivative's sign-off on commit f8ef17c, which gave ``SIGNOFF PASS`` with 30
+checks passed, and the project's own checks passed on the same layout.
+
+19.1 Outline and pins
+---------------------
+
+The outline is listed below beside release 1.4's. The core lies 2.160 um
+inside the die on every side, as in release 1.0.
+
+=========================  =====================================  =====================
+Figure                     Release 1.5                            Release 1.4
+=========================  =====================================  =====================
+core                       100.656 x 151.200 um (1,864 sites by   151.092 x 100.710 um
+                           560 rows)
+die                        104.976 x 155.520 um                   155.412 x 105.030 um
+die area                   16,325.9 um2                           16,322.9 um2
+core aspect                1.5021:1 north-south                   1.5003:1 east-west
+utilization, check         51.4% (judged, 48 to 56%)              52.1%
+utilization, sign-off      51.8%                                  52.1%
+signal pins                687                                    687
+=========================  =====================================  =====================
+
+Each edge carries its pins on two layers in turn, M5 and M7 on the north and
+south edges and M4 and M6 on the west and east edges, on every second track
+or wider (0.096 um on M4 and M5, 0.128 um on M6 and M7). The pins are spread
+evenly over the spans that no macro stands behind, and every bus is in bit
+order along its edge, rising from west to east on the north and south edges
+and from south to north on the west and east edges. Each pin is one rectangle
+on the die edge (0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5,
+0.070 x 0.032 um on M6, 0.032 x 0.070 um on M7). The pins per edge are listed
+below from the final DEF of run r021. Slots used is the number of pins over
+the places that every second track of both layers gives in the used span,
+that is span / 0.096 um + span / 0.128 um.
+
+=====  ===========================================  ====  =============  ==============  ==========
+Edge   Interfaces, in order                         Pins  Used span      Layers          Slots used
+=====  ===========================================  ====  =============  ==============  ==========
+north  headers, commands, west to east              230   99.2 um        M5 115, M7 115  12.7%
+south  verdicts, events, actions, west to east      344   52.2 um        M5 172, M7 172  36.2%
+west   register port, then ``rst_n``, south to      78    48.7 um        M4 39, M6 39    8.8%
+       north
+west   ``clk``, in the west slot                    1     none           M6 1
+east   scan and test, south to north                34    15.9 um        M4 17, M6 17    11.7%
+=====  ===========================================  ====  =============  ==============  ==========
+
+The interfaces are listed below with their ports in the order in which they
+stand along the edge. Positions are measured from the die's south-west
+corner, along x on the north and south edges and along y on the west and
+east edges.
+
+=====  ======================================================  ====  ==============  ============================
+Edge   Ports, in order                                         Pins  Layers          Span along the edge (um)
+=====  ======================================================  ====  ==============  ============================
+north  ``hdr_valid``, ``hdr_port``, ``hdr_buf_tag``,           208   M5 104, M7 104  2.892 to 92.560
+       ``hdr_crc_ok``, ``hdr_data``
+north  ``cmd_valid``, ``cmd_ready``, ``cmd_opcode``,           22    M5 11, M7 11    92.988 to 102.096
+       ``cmd_port``, ``cmd_exchange_id``
+south  ``verdict_valid``, ``verdict_code``,                    20    M5 10, M7 10    2.748 to 5.648
+       ``verdict_reason``, ``verdict_port``,
+       ``verdict_buf_tag``
+south  ``event_valid``, ``event_ready``, ``event_data``        66    M5 33, M7 33    5.772 to 15.696
+south  ``action_valid``, ``action_ready``, ``action_data``     258   M5 129, M7 129  15.852 to 40.572 (to
+                                                                                     ``action_data[160]``) and
+                                                                                     53.072 to 67.408
+                                                                                     (``action_data[255:161]``)
+west   ``reg_clk``, ``reg_rst_n``, ``reg_req``,                77    M4 39, M6 38    2.988 to 51.036
+       ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+west   ``rst_n``                                               1     M6 1            51.664
+west   ``clk``                                                 1     M6 1            97.808
+east   ``scan_en``, ``test_mode``, ``scan_in``,                34    M4 17, M6 17    89.820 to 105.744
+       ``scan_out``
+=====  ======================================================  ====  ==============  ============================
+
+The south edge has pins west of the event queue and in the channel between
+the two queues, and none behind either queue. ``clk`` and the scan ports
+stand in the slots between the upper and lower bank pairs, at the same
+height on both sides, and the root buffer of the clock tree stands at
+``clk``. Release 1.4 carries the same 687 pins on other edges, in groups near
+their logic and not in bit order (section 2): headers and commands on the
+west edge (230), verdicts, actions and events on the east edge (344), the
+register port, clocks and resets on the south edge (79) and scan on the north
+edge (34).
+
+19.2 Timing by port
+-------------------
+
+The slack of each port group is listed below in ps, from the flow's reports
+of the derivative's layout and of ECO 2's, with setup at SS and hold at FF
+under the aged derates. Each figure is the worst port of its group. The 127
+bits of ``hdr_data`` and the five bits ``reg_wdata[31:27]`` that no logic
+reads have no path in either release and are left out, as are ``scan_en``
+and ``test_mode``, which are constant in the functional mode. The port
+budgets are those of section 5.
+
+==========================  ==========  ==========  ==========  ==========
+Port group                  1.5 setup   1.5 hold    1.4 setup   1.4 hold
+==========================  ==========  ==========  ==========  ==========
+headers in                  209.8       17.1        297.7       15.7
+commands in                 202.5       18.7        287.6       16.3
+``cmd_ready`` out           408.5       70.0        418.5       64.5
+verdicts out                351.4       53.9        322.7       48.4
+actions out                 322.8       64.6        265.9       65.0
+``action_ready`` in         49.5        28.8        67.7        22.5
+events out                  364.8       53.3        315.4       51.1
+``event_ready`` in          73.7        21.5        70.7        28.6
+register port in            5,496.2     16.0        5,449.8     16.6
+register port out           5,760.3     47.8        5,750.6     47.2
+scan in                     315.1       17.1        361.9       19.2
+scan out                    248.6       55.6        355.1       58.0
+reset pins                  1,061.5     none        1,069.6     none
+==========================  ==========  ==========  ==========  ==========
+
+``action_ready`` keeps the least setup slack, as in release 1.4, because it
+reaches the action queue's count in the same cycle. Its pin stands at
+x 16.016 um, next to ``action_valid`` at the west end of the action pins,
+and the count's flops stand near the action queue. Sign-off's worst setup
+path at SS aged is this port path, from ``action_ready`` to
+``u_action_builder.action_stored[5]``, at 52.4 ps (release 1.4: 68.3 ps,
+through ECO 2's gates). Its worst path between registers runs from the
+timeout scanner's ``tick[0]`` to ``u_recovery_qualifier.qexpire_entry[0]``
+at 52.6 ps. The worst hold is 14.7 ps at FF aged, on the scan link from
+``u_exchange_tracker.l4_state[60]`` to the SI pin of ``l4_state[51]``
+(release 1.4: 14.8 ps).
+
+The core clock's insertion at SS aged is 155.0 to 214.8 ps (59.8 ps from the
+earliest to the latest sink) by the project's clock check, against 156.2 to
+213.5 ps in release 1.4. Sign-off puts the mean arrival at the 493 port
+registers of ``core_clk`` at 184.6 ps, with 7.0 ps of skew among them
+(release 1.4: 185.3 ps and 5.0 ps). The trunks stay on M6 and M7, with
+557.1 um and 524.3 um against release 1.4's 324.9 um and 364.5 um, because
+``clk`` enters at the west edge, 37 um from the first branch of the tree at
+(39.1, 91.5) um, near the cross's centre at (52.4, 97.8) um, and the farthest
+sink lies about 146 um from that centre, against 128 um.
+
+19.3 Power, current and IR-drop share
+-------------------------------------
+
+The figures are listed below from the sign-offs of the derivative and of
+release 1.4's ECO 2, with the leakage at SS from ``flow/leakage.tcl``. The
+macros and the workload are release 1.4's. Every figure rests on the
+typical-only macro views and the assumed macro power, so each is an
+estimate.
+
+==================================  ============  ============
+Figure                              Release 1.5   Release 1.4
+==================================  ============  ============
+power at TT, workload               35.22 mW      35.21 mW
+macros, assumed power included      27.41 mW      27.41 mW
+standard cells                      7.81 mW       7.80 mW
+spare cells                         0.039 mW      0.039 mW
+supply current at 0.70 V            50.3 mA       50.3 mA
+leakage at SS, 100 C                1.363 mW      1.366 mW
+leakage of the standard cells       0.0745 mW     0.0771 mW
+==================================  ============  ============
+
+The static drop of each rail is listed below at the 0.70 V supply of the
+analysis, with the parent's share of the 2% as in section 12.
+
+=====  ==========  ==========  ===============================  ============  ============  ===========
+Rail   Block drop  Block drop  Worst point                      Parent share  Parent share  Release 1.4
+       (mV)        (%)                                          (%)           (mV)          drop (%)
+=====  ==========  ==========  ===============================  ============  ============  ===========
+VDD    4.69        0.67        state bank 2 (71.788, 124.944)   1.33          9.31          0.62
+VSS    6.58        0.94        state bank 0 (6.556, 124.560)    1.06          7.42          0.62
+=====  ==========  ==========  ===============================  ============  ============  ===========
+
+The derivative draws release 1.4's current within 0.01 mW, but its parent
+share falls from 1.38% to 1.06% on VSS, so a parent grid sized for release
+1.4 must be checked again. The narrower die holds 12 VDD and 8 VSS bump sites
+against 12 of each, and state bank 0 in the north-west corner lies 22 to
+30 um from the nearest VSS column. The drop was computed with ideal sources
+at the sites below, each a pad of 16 um over the pair of M9 straps of its
+column. The points are listed in ``signoff/power_sources_portrait.toml``,
+which the flow writes from the final DEF.
+
+=====  ================  ===================================  ============================  =====
+Rail   Columns (x, um)   M9 straps, 1.6 um wide (x, um)       Rows (y, um)                  Sites
+=====  ================  ===================================  ============================  =====
+VDD    12.5, 52.5, 92.5  9.5 and 15.5, 49.5 and 55.5,         27.8, 67.8, 107.8, 147.8      12
+                         89.5 and 95.5
+VSS    32.5, 72.5        29.5 and 35.5, 69.5 and 75.5         7.8, 47.8, 87.8, 127.8        8
+=====  ================  ===================================  ============================  =====
+
+The straps run from y 2.2 to 153.4 um. The parent's share holds only while
+the parent feeds these sites, and other feed points, or more macro power
+than assumed, need the drop measured again.
+
+19.4 Spares
+-----------
+
+The derivative carries spare islands and a grid of spare buffers placed by
+release 1.4's script with the same radii, mix, names and tie limit (section
+18.1). The spare report of run r021 is listed below beside that of release
+1.4's base.
+
+==============================================  ============  ============
+Figure                                          Release 1.5   Release 1.4
+==============================================  ============  ============
+islands                                         19            19
+spare buffers on the grid                       122           123
+spare cells                                     567           569
+spare area                                      49.97 um2     50.08 um2
+share of the standard-cell area                 1.33%         1.32%
+spare power                                     0.039 mW      0.039 mW
+farthest cell from an island (limit 25 um)      23.5 um       23.1 um
+farthest cell from a spare buffer (limit 8 um)  7.3 um        7.0 um
+tie cells, loads on each (limit 20)             160, 1 to 13  161, 1 to 13
+==============================================  ============  ============
+
+No spare is in use. ``build/portrait/reports/spares.rpt`` lists the place of
+each island. A later metal-only change on this base is made as ECO 2's was
+(section 18.1), and its 38 spare flops are already clocked and on the scan
+chains.
+
+19.5 Scan chains
+----------------
+
+The chains are stitched by location after the first placement, with the 38
+spare flops among them. The scan ports stand in the east slot, so each clock
+domain is cut into strips by height. A chain runs west along the south half
+of its strip and back east along the north half, and its ends are wired to
+its ``scan_in`` and ``scan_out`` pins in the slot. Chain 0 lies along the
+south edge, chain 14 along the north edge, and chain 15, the register chain,
+in the register corner. The chains are listed below from
+``build/portrait/flow/place/scan_chains.txt``, beside release 1.4's.
+
+=========  ==============  =========  ===========  ===============  =================
+Chains     Port bits       Clock      Flops        ``scan_out``     Release 1.4
+=========  ==============  =========  ===========  ===============  =================
+0 to 13    0 to 13         core_clk   258 each     true             258 each, true
+14         14              core_clk   254          true             253, inverted
+15         15              reg_clk    76           true             76, true
+=========  ==============  =========  ===========  ===============  =================
+
+The 3,942 flops are every flop of the block: release 1.4's 3,903, the
+CONTROL[1] flop that ECO 2 made from a spare and the derivative synthesizes,
+and the 38 spares. Every flop inverts (section 6), so every chain of even
+length returns its input true. ``scan_out[14]`` is therefore true where
+release 1.4's is inverted, and the order of the flops differs on every
+chain, so release 1.4's test patterns do not apply. The project's scan shift
+check passed through all 16 chains, and the longest chain loads in 2.58 us
+at 100 MHz.
+
+19.6 Views
+----------
+
+``make handoff-1.5`` builds the derivative's hand-off in
+``build/portrait/flow/handoff`` and copies it to
+``build/release-1.5/portrait``, beside a ``MANIFEST.rst`` that points to it.
+The hand-off holds the views of section 13 with their own manifest, and the
+LEF and the six Liberty views are committed in ``views/release-1.5/portrait``.
+Sign-off's ``rebuilt`` check holds the committed views equal to the views
+just built. The LEF's block is 104.976 x 155.520 um. The view check passes on
+every view: no view is optimistic beyond 1 ps, and the largest pessimism is
+2.4 ps in setup (``scan_out[13]`` at SS aged) and 14.7 ps in hold
+(``hdr_data[32]`` at SS). The views carry the conventions of section 13, so
+the parent applies its own cell delay derate and bounds ``rst_n`` and
+``reg_rst_n`` itself.
+
+The views mark seven ``scan_out`` pins with ``same_signal`` (section 15.3).
+``scan_out[0]`` and ``scan_out[1]`` are indeed the complements of
+``action_data[141]`` and ``action_data[252]`` in every mode, since those
+flops end chains 0 and 1. The other five, ``scan_out[2]`` to ``scan_out[4]``
+marked equal to ``scan_out[5]`` and ``scan_out[7]`` and ``scan_out[8]`` to
+``scan_out[14]``, can hold only in the functional mode (chains 7, 8 and 14 end
+on spare flops, whose D is tied low) and never in scan shift, where each
+chain carries its own data, so they must be ignored.
 
 
-19. Release history
+20. Release history
 ===================
 
 The ID register (address 0x00) tells the releases apart only as far as the
@@ -1259,7 +1543,7 @@ base still reads differently from the other.
 
 The releases before 1.4 are described below as they were released, with the run records that hold their figures. Section numbers and file names in it are those of the release.
 
-19.1 Release 1.3, the low-power build at 850 MHz
+20.1 Release 1.3, the low-power build at 850 MHz
 ------------------------------------------------
 
 Release 1.3 is release 1.1's function, with its RTL and bench unchanged,
@@ -1374,7 +1658,7 @@ typical-only macro views and are estimates.
      - met
 
 
-19.2 Release 1.2.1, the 1.0 GHz grade
+20.2 Release 1.2.1, the 1.0 GHz grade
 -------------------------------------
 
 The 1.0 GHz grade is release 1.1's function with the core clock at 1.0 GHz,
@@ -1596,7 +1880,7 @@ Every other check of the grade passed. Release 1.2.1 closes those items with
 the grade's own case 8 (review finding G4).
 
 
-19.3 Release 1.1
+20.3 Release 1.1
 ----------------
 
 Release 1.1 is commit 0be0b6d (tag ``release-1.1``): release 1.0 with
@@ -1767,7 +2051,7 @@ the SRAMs rest on their typical-only timing views and are estimates.
      - met
 
 
-19.4 Release 1.0
+20.4 Release 1.0
 ----------------
 
 Release 1.0 is commit b3929d5 (tag ``release-1.0``). It is signed off:
@@ -1835,7 +2119,7 @@ on what the block level cannot see:
   it, from the RTL, and the case meets its conditions.
 
 
-19.5 Hand-off
+20.5 Hand-off
 -------------
 
 ``make handoff`` builds release 1.0's views for chip integration in

@@ -13,31 +13,36 @@ The recovery engine has one port prefix per interface, and each interface
 lies on one edge of the block. Every interface except the clocks and resets
 has a register at the block edge. The interfaces are listed below.
 
-=================  ======================  =====  ========  =======================
-Interface          Prefix                  Edge   Clock     Protocol
-=================  ======================  =====  ========  =======================
-headers            ``hdr_``                west   clk       valid only
-commands           ``cmd_``                west   clk       valid/ready
-verdicts           ``verdict_``            east   clk       valid only
-actions            ``action_``             east   clk       valid/ready
-events             ``event_``              east   clk       valid/ready
-register port      ``reg_``                south  reg_clk   request/acknowledge
-clocks and resets  ``clk``, ``rst_n``,     south            asynchronous resets
+=================  ======================  =====  ========  ========  =======================
+Interface          Prefix                  Edge   Edge 1.5  Clock     Protocol
+=================  ======================  =====  ========  ========  =======================
+headers            ``hdr_``                west   north     clk       valid only
+commands           ``cmd_``                west   north     clk       valid/ready
+verdicts           ``verdict_``            east   south     clk       valid only
+actions            ``action_``             east   south     clk       valid/ready
+events             ``event_``              east   south     clk       valid/ready
+register port      ``reg_``                south  west      reg_clk   request/acknowledge
+clocks and resets  ``clk``, ``rst_n``,     south  west                asynchronous resets
                    ``reg_clk``,
                    ``reg_rst_n``
-scan and test      ``scan_``,              north  both      scan shift
+scan and test      ``scan_``,              north  east      both      scan shift
                    ``test_mode``
-=================  ======================  =====  ========  =======================
+=================  ======================  =====  ========  ========  =======================
+
+The column "Edge 1.5" gives the edges of release 1.5, the portrait
+derivative, whose outline is 1.5:1 north-south; releases 1.0 to 1.4 use the
+column "Edge".
 
 ``clk`` runs at 850 MHz (1.176 ns), or at 1.0 GHz (1.000 ns) in the 1.0 GHz
 grade, and ``reg_clk`` at 100 MHz. The two are asynchronous. Both run at
 100 MHz in scan shift.
 
-This specification covers releases 1.1 to 1.4. Release 1.1 is release 1.0
+This specification covers releases 1.1 to 1.5. Release 1.1 is release 1.0
 with ECO 1, release 1.2 is release 1.1 at the 1.0 GHz grade, release 1.3 is
-release 1.1 built again for less area and power, and release 1.4 is release
-1.1 with ECO 2 (CONTROL[1], duplicate events off). The differences are listed
-in the *Recovery engine specification*, sections 21 to 23. At the 1.0 GHz grade every figure given in cycles holds as it is, so
+release 1.1 built again for less area and power, release 1.4 is release 1.1
+with ECO 2 (CONTROL[1], duplicate events off), and release 1.5 is release 1.4
+on a portrait outline with its own ID. The differences are listed in the
+*Recovery engine specification*, sections 21 to 24. At the 1.0 GHz grade every figure given in cycles holds as it is, so
 the verdict latency of 8 cycles is 8.0 ns, and TICK_CYCLES resets to
 40,000,000. Times convert to cycles with the grade's core period.
 
