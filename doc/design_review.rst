@@ -431,6 +431,6 @@ The other budgets of the derivative held when they were recomputed. The
 farthest bank pin lies 85.7 um from the centre of the cross of slots and
 centre band, against 86.6 um from the released centre band, so the loop and
 the macro read paths keep their wire lengths. The farthest clock sink lies
-146 um from the root, against 128 um released, and the static IR drop rises
-to about 0.9%. The north strip and the tracks through the slots and the
-centre band also held.
+146 um from the cross's centre, against 128 um released, and the static IR
+drop rises to about 0.9%. The north strip and the tracks through the slots
+and the centre band also held.

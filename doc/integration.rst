@@ -1247,7 +1247,7 @@ budgets and verdict latency are release 1.4's, CONTROL[1] included, but for
 the ID, which reads 0x52450200 (section 20). The ``[frozen]`` table of its
 sign-off, ``signoff/recovery_engine_portrait.toml``, holds its port list to
 release 1.4's final netlist. The figures below are from run r021, the
-derivative's sign-off on commit f8ef17c, which gave ``SIGNOFF PASS`` with 30
+derivative's sign-off, committed in f8ef17c, which gave ``SIGNOFF PASS`` with 30
 checks passed, and the project's own checks passed on the same layout.
 
 19.1 Outline and pins
@@ -1277,9 +1277,11 @@ order along its edge, rising from west to east on the north and south edges
 and from south to north on the west and east edges. Each pin is one rectangle
 on the die edge (0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5,
 0.070 x 0.032 um on M6, 0.032 x 0.070 um on M7). The pins per edge are listed
-below from the final DEF of run r021. Slots used is the number of pins over
-the places that every second track of both layers gives in the used span,
-that is span / 0.096 um + span / 0.128 um.
+below from the final DEF of run r021. The used span runs from the first pin
+to the last, and is a little shorter than the span over which the
+specification spreads the pins (section 24.4 there). Slots used is the
+number of pins over the places that every second track of both layers gives
+in the used span, that is span / 0.096 um + span / 0.128 um.
 
 =====  ===========================================  ====  =============  ==============  ==========
 Edge   Interfaces, in order                         Pins  Used span      Layers          Slots used
@@ -1378,9 +1380,10 @@ earliest to the latest sink) by the project's clock check, against 156.2 to
 registers of ``core_clk`` at 184.6 ps, with 7.0 ps of skew among them
 (release 1.4: 185.3 ps and 5.0 ps). The trunks stay on M6 and M7, with
 557.1 um and 524.3 um against release 1.4's 324.9 um and 364.5 um, because
-``clk`` enters at the west edge, 37 um from the first branch of the tree at
-(39.1, 91.5) um, near the cross's centre at (52.4, 97.8) um, and the farthest
-sink lies about 146 um from that centre, against 128 um.
+``clk`` enters at the west edge, where the tree's root buffer stands, about
+50 um from the tree's first branch at (45.8, 91.3) um, near the cross's
+centre at (52.4, 97.8) um, and the farthest sink lies about 146 um from that
+centre, against 128 um.
 
 19.3 Power, current and IR-drop share
 -------------------------------------

@@ -295,9 +295,12 @@ The registers are listed below. Addresses are word addresses.
 Addr   Name              Domain  Access  Reset         Meaning
 =====  ================  ======  ======  ============  ===========================================
 0x00   ID                reg     RO      0x52450101    block identifier and version, [15:8] base
-                                         (before 1.4:  (01 landscape engine, 02 portrait
-                                         0x52450100;   derivative), [7:0] metal revision of
-                                         portrait      that base
+                                         (releases     (01 landscape engine, 02 portrait
+                                         1.0 to 1.3    derivative), [7:0] metal revision of
+                                         and the       that base
+                                         spare base:
+                                         0x52450100;
+                                         portrait
                                          derivative:
                                          0x52450200)
 0x01   STATUS            reg     RO      from core     [0] core not ready (in reset or sweeping),

@@ -1509,7 +1509,9 @@ die, with release 1.0's margins of 2.16 um                 104.976 x 155.520 um,
 --------------
 
 The floorplan follows the data flow from north to south, as listed below.
-Macros stand on the grid of 2.16 um on which rows and M4 tracks meet.
+Macro rows stand on the grid of 2.16 um on which rows and M4 tracks meet, and
+each macro's x is set on the site grid so that an M5 track lies just inside
+its pins.
 
 ==============  ==================================================================================
 Region          Contents
@@ -1524,7 +1526,7 @@ bank field      four bank pairs as in section 15, each a state macro (MY, pins e
                 columns, and each channel opens into its column's slot
 cross           the centre band of 30.4 um between the columns (26.4 um of rows) and the two
                 slots, holding the S3 merge, the S4 loops of both lanes and the qualifier table,
-                with the clock root near its centre at (52.4, 97.8) um
+                with the clock tree's first branch near its centre at (52.4, 97.8) um
 south region    51.8 um below the bank field. The action queue (R0, pins west) in the south-east
                 corner below the east column, the event queue (R0, pins west) west of it across a
                 channel of 18 um that leaves the action queue's pins their way out, the action
@@ -1532,14 +1534,14 @@ south region    51.8 um below the bank field. The action queue (R0, pins west) i
                 crossings in the south-west corner below the west column, beside the ``reg_`` pins
 ==============  ==================================================================================
 
-The farthest bank pin lies 85.5 um from the cross's centre, against 86.6 um
+The farthest bank pin lies 85.4 um from the cross's centre, against 86.6 um
 from the centre of release 1.0's band, so the one-cycle loop and the macro
 read paths see the same wire lengths. Placement keep-outs cover the macro
 halos and the mouth of each bank channel on the side of its slot. The
 channel between the queues is 18 um wide so that its rows keep 14 um after
-the halos and get taps. The action queue's pins lie in the lower 35 um of its
-west edge, so an event queue beside it across the halos alone would have
-closed them in.
+the halos and get taps. The action queue's data and address pins lie in the
+lower 40 um of its west edge, so an event queue beside it across the halos
+alone would have closed them in.
 
 24.4 Pins by edge
 -----------------
@@ -1547,11 +1549,11 @@ closed them in.
 Each edge holds its pins on two layers in turn, on every second track or
 wider (0.096 um on M4 and M5, 0.128 um on M6 and M7), spread evenly over
 the spans that no macro stands behind, with each bus in bit order along its
-edge. The pins per edge are listed below, with the share of the slots of the
-used span.
+edge. The pins per edge are listed below with the span over which they are
+spread and the share of that span's slots that they use.
 
 =====  =========================================  ====  =======================  ======  ==========
-Edge   Interfaces, in order                       Pins  Used span                Layers  Slots used
+Edge   Interfaces, in order                       Pins  Span                     Layers  Slots used
 =====  =========================================  ====  =======================  ======  ==========
 north  headers, commands, west to east            230   99.7 um                  M5, M7  12.7%
 south  verdicts, events, actions, west to east    344   52.5 um, west of the     M5, M7  36.0%
@@ -1581,8 +1583,8 @@ VSS half a pitch from VDD both ways. Release 1.0's die places VDD's column a
 quarter pitch west of the centre, which sets the columns of both rails evenly
 about it. The derivative's die, 105 um wide, holds five columns at the half
 pitch of 20 um, and it places VDD's at the centre, so that VDD takes the
-centre and both edges and every macro lies within about 12 um of a VDD
-column and 24 um of a VSS column. The sites are listed below.
+centre and both edges and every macro lies within about 15 um of a VDD
+column and 30 um of a VSS column. The sites are listed below.
 
 =====  =====================  ==================================  =====
 Rail   Columns (x, um)        Rows (y, um)                        Sites
@@ -1602,11 +1604,13 @@ the west bank column's state macros lay 32 to 40 um from VDD and read 1.57%
 -------------------
 
 ``clk`` enters on M6 at the west slot. The tree's root buffer stands at the
-pin and its trunk runs on M6 through the slot to the first branch near the
-cross's centre, and the trunks run on M6 and M7 only, as in section 16.1. The
-farthest sink lies about 146 um from the cross's centre (128 um in release
-1.0), within the insertion delay of 350 ps.
+pin, as in release 1.0, and its trunk runs on M6 through the slot to the
+tree's first branch, which the tree builder places near the cross's centre;
+the trunks run on M6 and M7 only, as in section 16.1. The farthest sink lies
+about 146 um from the cross's centre (128 um from the centre of release 1.0's
+band), within the insertion delay of 350 ps.
 
 The scan ports are on the east edge, so each clock domain is cut into strips
 by height, and a chain runs west along the south half of its strip and back
-east along the north half, from and to the east slot.
+east along the north half, and its two ends are wired to its ports in the
+east slot.

@@ -336,8 +336,8 @@ proc place_edge {edge bases spans layers} {
 }
 
 if {$portrait} {
-    # clk enters at the west slot, on the trunk layer, and runs to the root at
-    # the cross's centre.
+    # clk enters at the west slot, on the trunk layer, and its trunk runs
+    # through the slot to the tree's first branch near the cross's centre.
     place_pin -pin_name clk -layer M6 -location [list 0 [lindex $cross 1]] -force_to_die_boundary
 
     set event_x1 [expr {[[$event_queue getBBox] xMax] / double($dbu)}]

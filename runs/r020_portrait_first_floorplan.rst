@@ -12,8 +12,8 @@ specification, section 24.3: the bank pairs in two columns parted by slots
 of 20.4 um, a centre band of 30.4 um, a north strip of 11.8 um, and the
 action and event queues on the south edge with a channel of 18 um between
 them. It was judged at placement and global route, then built to GDS and
-signed off, on commit e384e0f (the flow as committed there, before the bump
-columns of section 1 below).
+signed off, on the flow that commit e384e0f holds (before the bump columns
+of section 3 below).
 
 1. Placement and global route
 =============================
@@ -84,7 +84,7 @@ VDD dropped 2.6 times as much as VSS at the same macro. The derivative now
 puts a VDD column at the core's centre, so that the five columns sit evenly
 on the die: VDD at 12.5, 52.5 and 92.5 um, VSS at 32.5 and 72.5 um. Every
 macro then lies within about 12 um of a VDD column and 24 um of a VSS
-column. The floorplan, pins and tree were kept, since placement, routing and
+column. The floorplan and pins were kept, since placement, routing and
 timing gave no cause to change them. Run r021 is the build with the new
 columns.
 

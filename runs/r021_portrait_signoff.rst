@@ -8,8 +8,9 @@ r021: the portrait derivative, signed off
 
 Run r020's floorplan was built again with the derivative's bump columns
 (VDD at the core's centre and both edges, specification, section 24.5) and
-signed off on commit f8ef17c with ``--record``, which wrote its row of
-``runs/signoff.csv``. ``make portrait-own-checks`` ran the project's own
+signed off with ``--record``, which wrote its row of ``runs/signoff.csv``.
+The flow was that of commit d995373, and the figures and views were
+committed in f8ef17c. ``make portrait-own-checks`` ran the project's own
 checks on the same layout.
 
 .. code-block:: text
@@ -22,8 +23,11 @@ checks on the same layout.
    SIGNOFF PASS recovery_engine_portrait: 30 passed; not applicable: antenna, levels, faults, record
 
 The ``frozen`` check held the port list to release 1.4's final netlist (0
-changes). The placement, global route and routed timing stayed within a few
-ps of r020's, since the columns change only the M8 to M9 vias.
+changes). The placement was r020's, since the columns change only the M8 to
+M9 vias. The clock tree, built by the same script on the new grid, came out
+with 240 buffers against 233 and its first branch at (45.8, 91.3) um against
+(39.1, 91.5) um, and the flow's routed setup slack was 46.2 ps against
+47.7 ps.
 
 1. Figures
 ==========
@@ -43,9 +47,10 @@ shift_fresh    308.7           296.4           16.1             15.7
 The worst setup path of ``func`` runs from the ``action_ready`` port, on the
 south edge west of the event queue, to ``action_stored[5]`` near the action
 queue (52.4 ps). The worst path between registers runs from the timeout
-scanner's ``tick[0]`` to the qualifier's ``qexpire_entry[0]`` (52.6 ps), and
-the S4 loop of the header lane, r020's worst internal path, is at 68.2 ps.
-The worst hold paths are scan links at FF. The other figures are listed below.
+scanner's ``tick[0]`` to the qualifier's ``qexpire_entry[0]`` (52.6 ps). In
+the flow's class report of the same layout the header lane's loop keeps
+93.3 ps and the S4 verdict 72.9 ps. The worst hold paths are scan links at
+FF. The other figures are listed below.
 
 ====================================  =================================  ======================
 Figure                                Release 1.5 (r021)                 Release 1.4
@@ -64,7 +69,7 @@ pins north, south, west, east         230, 344, 79, 34                   34, 79,
 spare cells, farthest distances       567 in 19 islands, 23.5 um and     569, 23.1 um and
                                       7.3 um                             7.0 um
 cells (sign-off), synthesized         15,226                             15,261
-routed wire length                    210,820 um                         222,426 um (base)
+routed wire length                    210,823 um                         222,426 um (base)
 ====================================  =================================  ======================
 
 The trunks are longer than release 1.4's, since the farthest sink lies about

@@ -95,6 +95,6 @@ release from a clean checkout to GDS and runs the sign-off command and the
 project's own checks on each layout. `make handoff-1.4` builds release 1.4's
 hand-off views, ECO 2's beside the base's, and `make handoff-1.5` release
 1.5's, each with its manifest. CI took 969 s alone on a clean clone of commit
-6092597, which added the derivative's checks, against 888 s for the
-landing's CI of commit cc34903 before them; nothing was left out of it for
-time. `make model` runs the Murphi models (outside CI).
+6092597, with the derivative's checks (added in 15f4e56), against 888 s for
+the landing's CI of commit cc34903 before them; nothing was left out of it
+for time. `make model` runs the Murphi models (outside CI).
