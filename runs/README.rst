@@ -22,7 +22,8 @@ low-power build, with releases 1.0 to 1.2.1 again. Run r017 is the spare-cell
 base of release 1.4, r018 ECO 2 made on it in metal and vias only, and r019
 the release run of release 1.4, with every earlier release again. Runs r020
 and r021 are of the portrait derivative (release 1.5): its first floorplan,
-and its sign-off with the bump columns that r020 showed it needed.
+and its sign-off with the bump columns that r020 showed it needed. Run r022
+is the release run of release 1.5, with every earlier release again.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -48,4 +49,5 @@ r018   671870a     eco2       +68.3        0         +14.8 (FF)       0         
 r019   8b3eb17     release    +68.3        0         +14.8 (FF)       0         0      3,786        r019_release_1_4.rst
 r020   e384e0f     signoff    +54.5        0         +14.6 (FF)       0         0      3,722        r020_portrait_first_floorplan.rst
 r021   f8ef17c     signoff    +52.4        0         +14.7 (FF)       0         0      3,748        r021_portrait_signoff.rst
+r022   e7b4507     release    +52.4        0         +14.7 (FF)       0         0      3,748        r022_release_1_5.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

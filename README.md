@@ -34,8 +34,9 @@ counts as signed off.
 The specification's targets are listed below against release 1.4, the
 signed-off 850 MHz release on the specified outline (run r018 on commit
 671870a, repeated by the release run r019 on commit 8b3eb17), and release
-1.5, the portrait derivative, from its sign-off in run r021 on commit
-f8ef17c. Release 1.5's outline and pin edges are its own requirements
+1.5, the portrait derivative, from its sign-off in run r021, which the
+release run r022 on commit e7b4507 repeated with the same final DEF and
+passed under the release bars. Release 1.5's outline and pin edges are its own requirements
 (specification, section 24). Paths through the SRAMs, power and IR drop rest
 on typical-only macro views and are estimates.
 
@@ -66,9 +67,10 @@ on typical-only macro views and are estimates.
 
 The releases are listed below. Each is rebuilt from this checkout by `make
 signoff`, and its detail is in the integration notes and its run record. In
-run r019, on commit 8b3eb17, every one of them was rebuilt and judged again,
-the first four to the same final DEFs as before, and each was signed off but
-release 1.3, which stays open on its goals.
+run r022, on commit e7b4507, every one of them was rebuilt and judged again,
+the first six to the same final DEFs as in run r019, and each was signed off
+but release 1.3, which stays open on its goals. Release 1.5 is a new base on
+its own outline and pins, not a drop-in for the earlier releases.
 
 | Release | Commit | Configuration | Status | Run |
 |---|---|---|---|---|
@@ -78,7 +80,7 @@ release 1.3, which stays open on its goals.
 | 1.3, low-power build | 62f4f27 | `signoff/recovery_engine_lp.toml` | not signed off: area and power goals open in `signoff/pending` | r016 |
 | 1.4 base, spare cells | 8b3eb17 | `signoff/recovery_engine_spare.toml` | signed off | r017, r019 |
 | 1.4, ECO 2 on the base | 8b3eb17 | `signoff/recovery_engine_eco2.toml` | signed off | r018, r019 |
-| 1.5, portrait derivative | f8ef17c | `signoff/recovery_engine_portrait.toml` | signed off, release run to follow | r020, r021 |
+| 1.5, portrait derivative | e7b4507 | `signoff/recovery_engine_portrait.toml` | signed off | r020, r021, r022 |
 
 Release 1.2 (09f80cd) was the 1.0 GHz grade before its bench copy was
 corrected, and was not signed off; 1.2.1 replaced it.
