@@ -251,3 +251,4 @@ include spare/spare.mk
 include eco/eco2/eco2.mk
 include portrait/portrait.mk
 include ci.mk
+include w128/w128.mk
