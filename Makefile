@@ -22,7 +22,7 @@ export BUILD PLATFORM_DIR THREADS CORE_PERIOD_PS SPEED_GRADE FLOW_VARIANT PIN_SO
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn place cts route eco finish signoff-inputs early clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place cts route eco finish signoff-inputs early place-classes clean FORCE
 all: finish
 
 #------------------------------------------------------------------------------
@@ -195,7 +195,7 @@ REPORT_DEPS  = $(FINAL).def flow/sessions.tcl flow/settings.tcl constraints/func
 reports: $(foreach mode,$(REPORT_MODES),$(REPORTS)/$(mode).figures)
 sdc-readback: $(foreach mode,$(REPORT_MODES),$(REPORTS)/$(mode).readback)
 
-$(REPORTS)/%.figures: $(REPORT_DEPS) flow/reports.tcl
+$(REPORTS)/%.figures: $(REPORT_DEPS) flow/reports.tcl flow/classes.tcl
 	@mkdir -p $(REPORTS)
 	$(call run,reports $*,REPORT_MODE=$* $(TIMER) flow/reports.tcl,$(REPORTS)/$*.log)
 
@@ -229,6 +229,13 @@ $(LAYOUT_PICTURE): $(FINAL).def flow/picture.tcl
 #------------------------------------------------------------------------------
 # Checks
 #------------------------------------------------------------------------------
+
+# Worst setup path of each class on the placed design, where floorplans and
+# RTL changes are judged.
+place-classes: $(BUILD)/place/classes.rpt
+
+$(BUILD)/place/classes.rpt: $(BUILD)/place/place.odb flow/place_classes.tcl flow/classes.tcl
+	$(call run,place classes,$(LAYOUT) flow/place_classes.tcl,$(BUILD)/place/classes.log)
 
 early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out $(BUILD)/early

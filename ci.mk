@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/recovery_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco1-function ci-grade-function ci-lp-function ci-early ci-grade ci-lp \
-        ci-spare-function ci-eco2-function ci-spare ci-portrait-function ci-portrait
+        ci-spare-function ci-eco2-function ci-spare ci-portrait-function ci-portrait ci-w128-function ci-w128
 
 # Function first, release 1.0's, ECO 1's and the 1.0 GHz grade's, then the
 # flow through placement, its equivalence with the RTL, the early sign-off of
@@ -17,10 +17,12 @@ CI_CHECKS      = lock,design,bench,coverage,mutants
 # byte, which ci-eco1-function runs, so they are not run a second time; the
 # same holds for the spare base. ECO 2's bench runs on its patched copy, and
 # the base's flow through placement with its early sign-off and floorplan
-# targets. The portrait derivative's bench runs on its own patched copy, and
-# its flow through placement with its early sign-off and placed checks.
+# targets. The portrait and w128 derivatives' benches run on their own
+# patched copies, and their flows through placement with their early
+# sign-off and placed checks.
 ci: ci-function ci-eco1-function ci-grade-function ci-lp-function ci-spare-function ci-eco2-function \
-    ci-portrait-function place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp ci-spare ci-portrait
+    ci-portrait-function ci-w128-function place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp \
+    ci-spare ci-portrait ci-w128
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
@@ -54,6 +56,12 @@ ci-portrait-function: portrait-sources
 
 ci-portrait: portrait-early
 	$(PORTRAIT_MAKE) checks-placed
+
+ci-w128-function: w128-sources
+	signoff run $(W128_CONFIG) --only lock,design,bench --out build/signoff/ci_w128_function
+
+ci-w128: w128-early
+	$(W128_MAKE) checks-placed check-floorplan-selftest
 
 ci-early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out build/signoff/ci_early

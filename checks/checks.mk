@@ -90,6 +90,10 @@ ifeq ($(FLOW_VARIANT) $(SPEED_GRADE),release 850mhz)
 	$(call selftest,floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),CHECK_OUTLINE=portrait CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),$(CHECKS)/floorplan_fault/portrait_aspect,core aspect \(north-south\) .*FAIL)
 	$(call selftest,floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),CHECK_OUTLINE=portrait CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),$(CHECKS)/floorplan_fault/portrait_pins,pins off their edge .*FAIL)
 endif
+# The w128 derivative's layout against the landscape table
+ifeq ($(FLOW_VARIANT),w128)
+	$(call selftest,floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),CHECK_OUTLINE=landscape CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) $(FLOORPLAN),$(CHECKS)/floorplan_fault/landscape_macros,macro count .*FAIL)
+endif
 
 #------------------------------------------------------------------------------
 # Derates and Vt share

@@ -22,7 +22,6 @@ set row_min_um        14.0
 set chain_max_flops   500
 set top_signal_layer  7
 
-set orientations {state MY bitmap R0 event_queue R0 action_queue R0}
 
 #------------------------------------------------------------------------------
 # Outlines
@@ -31,6 +30,18 @@ set orientations {state MY bitmap R0 event_queue R0 action_queue R0}
 # Core and die are judged for the variants in held. Utilization is reported,
 # not judged, for those in reported, which keep release 1.0's outline (fixed
 # at RTL freeze by its 52% utilization) with other cells.
+
+# Each table also gives its macros by role with their orientation, and its
+# bank channels as the two roles that face each other across each, west to
+# east. A bitmap macro's role carries its part (low or high) where a bank has
+# two.
+set bank_pairs {
+    macros {
+        state0 MY  bitmap0 R0  state1 MY  bitmap1 R0  state2 MY  bitmap2 R0  state3 MY  bitmap3 R0
+        event_queue R0  action_queue R0
+    }
+    channels {{state0 bitmap0} {state1 bitmap1} {state2 bitmap2} {state3 bitmap3}}
+}
 
 # Releases 1.0 and 1.1, 1.0 GHz grade, low-power build, spare base, ECO 2
 dict set outlines landscape {
@@ -54,6 +65,7 @@ dict set outlines landscape {
         test_mode  north
     }
 }
+dict set outlines landscape [dict merge [dict get $outlines landscape] $bank_pairs]
 
 # Portrait derivative, release 1.5
 dict set outlines portrait {
@@ -77,9 +89,43 @@ dict set outlines portrait {
         test_mode  east
     }
 }
+dict set outlines portrait [dict merge [dict get $outlines portrait] $bank_pairs]
+
+# Derivative with a 128-frame window, release 1.6: two rows of six macros,
+# each bank's two bitmap macros back to back
+dict set outlines w128 {
+    label        "release 1.6's"
+    aspect       {east-west 1.5}
+    core         {164.052 109.350}
+    die          {168.372 113.670}
+    held         {*}
+    utilization  {48.0 56.0}
+    reported     {}
+    pins {
+        hdr_*      west
+        cmd_*      west
+        verdict_*  east
+        action_*   east
+        event_*    east
+        reg_*      south
+        clk        south
+        rst_n      south
+        scan_*     north
+        test_mode  north
+    }
+    macros {
+        state0 MY  bitmap0_low R0  bitmap0_high MY  bitmap1_high R0  bitmap1_low MY  state1 R0
+        state2 MY  bitmap2_low R0  bitmap2_high MY  bitmap3_high R0  bitmap3_low MY  state3 R0
+        event_queue R0  action_queue R0
+    }
+    channels {
+        {state0 bitmap0_low} {bitmap0_high bitmap1_high} {bitmap1_low state1}
+        {state2 bitmap2_low} {bitmap2_high bitmap3_high} {bitmap3_low state3}
+    }
+}
 
 # Table of the variant, or the one that CHECK_OUTLINE names
-set outline [expr {$variant eq "portrait" ? "portrait" : "landscape"}]
+set outline [expr {$variant in {portrait w128} ? $variant : "landscape"}]
 if {[info exists ::env(CHECK_OUTLINE)]} { set outline $::env(CHECK_OUTLINE) }
 if {![dict exists $outlines $outline]} { error "floorplan: no outline table $outline" }
 set table [dict get $outlines $outline]
@@ -183,34 +229,50 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     if {[regexp {(state|bitmap)_bank\\?\[(\d+)\\?\]} $name -> kind bank]} {
-        dict set macros $kind$bank $inst
+        set role $kind$bank
+        if {[regexp {g_part\\?\[(\d+)\\?\]} $name -> part]} {
+            set role ${role}_[lindex {low high} $part]
+        }
     } elseif {[regexp {(event_queue|action_queue)} $name -> kind]} {
-        dict set macros $kind $inst
+        set role $kind
     } else {
         judge "macro $name" "no role" "state, bitmap or queue" 0
-    }
-}
-judge "macro count" [dict size $macros] 10 [expr {[dict size $macros] == 10}]
-
-dict for {key inst} $macros {
-    regsub {\d+$} $key {} kind
-    set orient [$inst getOrient]
-    set wanted [dict get $orientations $kind]
-    judge "orientation $key" $orient $wanted [expr {$orient eq $wanted}]
-}
-
-# Each state macro faces its bitmap macro across the channel to its east.
-foreach bank {0 1 2 3} {
-    if {![dict exists $macros state$bank] || ![dict exists $macros bitmap$bank]} {
-        judge "channel $bank" "missing macro" ">= $channel_min_um um" 0
         continue
     }
-    set state  [box [[dict get $macros state$bank] getBBox]]
-    set bitmap [box [[dict get $macros bitmap$bank] getBBox]]
-    set facing [expr {min([lindex $state 3], [lindex $bitmap 3]) - max([lindex $state 1], [lindex $bitmap 1])}]
-    set width  [um [expr {[lindex $bitmap 0] - [lindex $state 2]}]]
-    judge "channel $bank" [format "%.3f um, facing %.3f um" $width [um $facing]] \
+    if {![dict exists $table macros $role]} {
+        judge "macro $name" "role $role" "a role of the table" 0
+        continue
+    }
+    dict set macros $role $inst
+}
+set roles [dict get $table macros]
+judge "macro count" [dict size $macros] [dict size $roles] [expr {[dict size $macros] == [dict size $roles]}]
+
+dict for {role wanted} $roles {
+    if {![dict exists $macros $role]} {
+        judge "orientation $role" "missing" $wanted 0
+        continue
+    }
+    set orient [[dict get $macros $role] getOrient]
+    judge "orientation $role" $orient $wanted [expr {$orient eq $wanted}]
+}
+
+# Each channel of the table lies between its two macros, west to east, which
+# face each other along it.
+set channels {}
+foreach channel [dict get $table channels] {
+    lassign $channel west east
+    if {![dict exists $macros $west] || ![dict exists $macros $east]} {
+        judge "channel $west to $east" "missing macro" ">= $channel_min_um um" 0
+        continue
+    }
+    set left   [box [[dict get $macros $west] getBBox]]
+    set right  [box [[dict get $macros $east] getBBox]]
+    set facing [expr {min([lindex $left 3], [lindex $right 3]) - max([lindex $left 1], [lindex $right 1])}]
+    set width  [um [expr {[lindex $right 0] - [lindex $left 2]}]]
+    judge "channel $west to $east" [format "%.3f um, facing %.3f um" $width [um $facing]] \
         ">= $channel_min_um um" [expr {$facing > 0 && $width >= $channel_min_um}]
+    lappend channels [list $west $east]
 }
 
 # Rows are cut at the macro halos, so every short segment lies beside a macro.
@@ -244,11 +306,11 @@ foreach blockage [$block getBlockages] {
 }
 
 # Every channel mouth, on the side that faces the centre band, is covered.
-foreach bank {0 1 2 3} {
-    if {![dict exists $macros state$bank] || ![dict exists $macros bitmap$bank]} continue
-    lassign [box [[dict get $macros state$bank] getBBox]] x0 y0 x1 y1
+foreach channel $channels {
+    lassign $channel west east
+    lassign [box [[dict get $macros $west] getBBox]] x0 y0 x1 y1
     set left  [expr {$x1 + $halo}]
-    set right [expr {[[[dict get $macros bitmap$bank] getBBox] xMin] - $halo}]
+    set right [expr {[[[dict get $macros $east] getBBox] xMin] - $halo}]
     set edge  [expr {([$core yMax] - $y1) < ($y0 - [$core yMin]) ? $y0 : $y1}]
     set open [expr {$right - $left}]
     foreach rect $blockages {
@@ -256,7 +318,7 @@ foreach bank {0 1 2 3} {
         if {$by0 >= $edge || $by1 <= $edge || $bx0 >= $right || $bx1 <= $left} continue
         set open [expr {min($open, max(0, $bx0 - $left) + max(0, $right - $bx1))}]
     }
-    judge "mouth keep-out $bank" [format "%.3f um of %.3f um open" [um $open] [um [expr {$right - $left}]]] \
+    judge "mouth keep-out $west to $east" [format "%.3f um of %.3f um open" [um $open] [um [expr {$right - $left}]]] \
         "0 um open" [expr {$open == 0}]
 }
 

@@ -26,6 +26,26 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 hook_clock_tree $clock_root $clock_buffers $clock_max_skew
 report_cts -out_file $stage/cts.rpt
 
+# The w128 derivative's clock pins stand at channel mouths on the south edge,
+# about 40 um below the centre band. The tree builder put each root buffer in
+# the band, which left 52 ps of slew on the wire up the channel (run r023),
+# so each root moves beside its pin and drives that wire itself.
+if {$w128} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach port {clk reg_clk} {
+        set loads [[$block findNet $port] getITerms]
+        if {[llength $loads] != 1} { error "cts: $port drives [llength $loads] pins, not one root buffer" }
+        set root [[lindex $loads 0] getInst]
+        set box  [[$block findBTerm $port] getBBox]
+        set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y    [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+        place_inst -name [$root getName] -location [list $x $y] -status PLACED
+        puts "cts: [$root getName] moved beside $port at ([format %.2f $x], [format %.2f $y])"
+    }
+    detailed_placement
+}
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again on the built tree.
 set ::clock_tree_built 1

@@ -109,8 +109,11 @@ source $platform/openRoad/make_tracks.tcl
 # Macros
 #------------------------------------------------------------------------------
 
+# A bank of the w128 derivative holds two bitmap macros, its low part (bits
+# 63 to 0) and its high part, which the wrapper names by part.
 set state_banks  {}
 set bitmap_banks {}
+set bitmap_parts {}
 set event_queue  {}
 set action_queue {}
 foreach inst [$block getInsts] {
@@ -123,16 +126,22 @@ foreach inst [$block getInsts] {
     } elseif {[string match *state_bank* $name] && [regexp {\[(\d)\\?\]} $name -> bank]} {
         dict set state_banks $bank $inst
     } elseif {[string match *bitmap_bank* $name] && [regexp {\[(\d)\\?\]} $name -> bank]} {
-        dict set bitmap_banks $bank $inst
+        set part [expr {[regexp {g_part\\?\[(\d)\\?\]} $name -> part] ? $part : 0}]
+        dict set bitmap_parts $bank $part $inst
+        if {$part == 0} { dict set bitmap_banks $bank $inst }
     } elseif {[string match *event_queue* $name]} {
         lappend event_queue $inst
     } else {
         error "floorplan: macro $name ($master) has no place in the plan"
     }
 }
+set parts [expr {$w128 ? 2 : 1}]
+dict for {bank found} $bitmap_parts {
+    if {[dict size $found] != $parts} { error "floorplan: bank $bank has [dict size $found] bitmap macros, expected $parts" }
+}
 if {[dict size $state_banks] != 4 || [dict size $bitmap_banks] != 4
     || [llength $event_queue] != 1 || [llength $action_queue] != 1} {
-    error "floorplan: expected 4 state, 4 bitmap and 2 queue macros"
+    error "floorplan: expected 4 state banks, 4 bitmap banks and 2 queue macros"
 }
 
 # Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um.
@@ -215,6 +224,64 @@ if {$portrait} {
     puts "floorplan: centre band [format %.1f [expr {$band_x1 - $band_x0}]] um, slot [format %.1f [expr {$slot_y1 - $slot_y0}]] um,\
           north strip [format %.1f [expr {$y1 - $north_y - $bank_height}]] um, south region [format %.1f [expr {$south_y - $y0}]] um,\
           cross at ([format %.1f [lindex $cross 0]], [format %.1f [lindex $cross 1]])"
+} elseif {$w128} {
+    # The queues stand on the east edge with their pins facing the logic: the
+    # action queue in the south-east corner, the event queue in the north-east
+    # at the north row's east end.
+    place_on_grid $action_queue [expr {$x1 - $queue_width}] $y0 R0 -1
+    place_on_grid $event_queue  [expr {$x1 - $bank_width}]  [expr {$y1 - $bank_height}] R0 -1
+
+    # Two macro rows from the west edge, banks 0 and 1 on the north edge and
+    # 2 and 3 on the south edge. A row holds six macros, each facing another
+    # across one of three channels, and the two bitmap macros of a bank stand
+    # back to back: state (MY) | bitmap low (R0), bitmap high (MY) | bitmap
+    # high (R0), bitmap low (MY) | state (R0). Every channel opens into the
+    # centre band between the rows.
+    set north_y  [expr {$y1 - $bank_height}]
+    set south_y  $y0
+    set channels {}
+    foreach {west east y} [list 0 1 $north_y 2 3 $south_y] {
+        set row [list \
+            [dict get $state_banks $west]      MY $bank_channel \
+            [dict get $bitmap_parts $west 0]   R0 $back_gap \
+            [dict get $bitmap_parts $west 1]   MY $bank_channel \
+            [dict get $bitmap_parts $east 1]   R0 $back_gap \
+            [dict get $bitmap_parts $east 0]   MY $bank_channel \
+            [dict get $state_banks $east]      R0 0]
+        set x $x0
+        foreach {inst orient space} $row {
+            set x [expr {[place_on_grid $inst $x $y $orient] + $space}]
+        }
+        set side [expr {$y == $south_y ? "north" : "south"}]
+        foreach {first second} {0 3 6 9 12 15} {
+            lappend channels [list [lindex $row $first] [lindex $row $second] $side]
+        }
+        set row_end([expr {$y == $south_y ? "south" : "north"}]) $x
+    }
+    set band_y0 [expr {$south_y + $bank_height}]
+    set band_y1 [expr {[[[dict get $state_banks 0] getBBox] yMin] / double($dbu)}]
+
+    # The action queue's data pins lie on its west edge below the top of the
+    # south row, so each of its nets climbs the gap between them on a vertical
+    # track. The gap must hold them all on M3, M5 and M7 less the router's
+    # reserve, and never less than release 1.0's.
+    set queue_nets 0
+    foreach iterm [$action_queue getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { incr queue_nets }
+    }
+    set tracks_per_um 0.0
+    foreach {layer reserve} {M3 0.25 M5 0.10 M7 0.10} {
+        set grid  [[$block findTrackGrid [[$db getTech] findLayer $layer]] getGridX]
+        set pitch [expr {([lindex $grid 1] - [lindex $grid 0]) / double($dbu)}]
+        set tracks_per_um [expr {$tracks_per_um + (1 - $reserve) / $pitch}]
+    }
+    set gap_needed [expr {max($queue_gap_min, $queue_nets / $tracks_per_um)}]
+    set queue_gap  [expr {[[$action_queue getBBox] xMin] / double($dbu) - $row_end(south)}]
+    puts "floorplan: rows [format %.1f [expr {$row_end(south) - $x0}]] um, centre band [format %.1f [expr {$band_y1 - $band_y0}]] um,\
+          north-east gap [format %.1f [expr {[[$event_queue getBBox] xMin] / double($dbu) - $row_end(north)}]] um"
+    puts "floorplan: action queue gap [format %.1f $queue_gap] um, needed [format %.1f $gap_needed] um\
+          ($queue_nets nets, [format %.1f $tracks_per_um] vertical tracks per um)"
+    if {$queue_gap < $gap_needed} { error "floorplan: the gap between the south row and the action queue is too narrow" }
 } else {
     # The queues stand on the east edge with their pins facing the logic: the
     # action queue in the south-east corner, the event queue in the north-east.
@@ -247,9 +314,18 @@ if {$portrait} {
 }
 
 # The channels' open ends get blockages, so that the placement leaves the
-# mouths to the bank routes. In the derivative each channel opens into its
-# column's slot.
-foreach bank {0 1 2 3} {
+# mouths to the bank routes. In the portrait derivative each channel opens
+# into its column's slot, and in the w128 derivative into the centre band.
+if {$w128} {
+    foreach channel $channels {
+        lassign $channel west east side
+        set left  [expr {[[$west getBBox] xMax] / double($dbu) + $macro_halo}]
+        set right [expr {[[$east getBBox] xMin] / double($dbu) - $macro_halo}]
+        set edge  [expr {($side eq "south" ? [[$west getBBox] yMin] : [[$west getBBox] yMax]) / double($dbu)}]
+        create_blockage -region [list $left [expr {$edge - $mouth_depth}] $right [expr {$edge + $mouth_depth}]]
+    }
+}
+foreach bank [expr {$w128 ? {} : {0 1 2 3}}] {
     set state  [[dict get $state_banks $bank] getBBox]
     set bitmap [[dict get $bitmap_banks $bank] getBBox]
     set left   [expr {[$state xMax] / double($dbu) + $macro_halo}]
@@ -270,6 +346,64 @@ foreach bank {0 1 2 3} {
 # macro and the action queue, are dropped and left to the routes.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# A fixed cell may not stand under a placement blockage. The w128
+# derivative's channels hold rows, and the part of a channel row that a mouth
+# keep-out covers goes with its end caps and taps, so that the mouth stays
+# free for the bank routes.
+set dropped 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} continue
+    set keepout [$blockage getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < [$keepout xMin] || [$box xMax] > [$keepout xMax]
+            || [$box yMax] <= [$keepout yMin] || [$box yMin] >= [$keepout yMax]} continue
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell yMin] == [$box yMin] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        odb::dbRow_destroy $row
+        incr dropped
+    }
+}
+if {$dropped} { puts "floorplan: $dropped channel rows under mouth keep-outs dropped" }
+
+# Where the tap
+# pattern puts a tap of a row that runs through a mouth keep-out under it, the
+# tap moves along its row to the keep-out's nearer side, by at most half the
+# keep-out's width. This happens only in the w128 derivative's band.
+set site_dbu [expr {round($site_width * $dbu)}]
+foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} continue
+    set keepout [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] <= [$keepout xMin] || [$cell xMin] >= [$keepout xMax]
+            || [$cell yMax] <= [$keepout yMin] || [$cell yMin] >= [$keepout yMax]} continue
+        set row_span {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] == [$cell yMin] && [$box xMin] <= [$cell xMin] && [$box xMax] >= [$cell xMax]} {
+                set row_span [list [$box xMin] [$box xMax]]
+            }
+        }
+        lassign $row_span row_x0 row_x1
+        if {$row_x0 eq "" || $row_x0 >= [$keepout xMin] || $row_x1 <= [$keepout xMax]} {
+            error "floorplan: tap [$inst getName] under a keep-out at a row end"
+        }
+        set west [expr {$row_x0 + (([$keepout xMin] - [$cell dx] - $row_x0) / $site_dbu) * $site_dbu}]
+        set east [expr {$row_x0 + (([$keepout xMax] - $row_x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+        set x    [expr {[$cell xMin] - $west <= $east - [$cell xMin] ? $west : $east}]
+        puts "floorplan: [$inst getName] moved [format %.3f [expr {($x - [$cell xMin]) / double($dbu)}]] um out of a keep-out"
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [$cell yMin]
+        $inst setPlacementStatus FIRM
+    }
+}
 
 #------------------------------------------------------------------------------
 # Pins
@@ -298,8 +432,11 @@ proc edge_ports {bases} {
 }
 
 proc place_edge {edge bases spans layers} {
+    place_ports $edge [edge_ports $bases] $spans $layers
+}
+
+proc place_ports {edge ports spans layers} {
     global block db
-    set ports [edge_ports $bases]
     set total 0.0
     foreach span $spans { set total [expr {$total + [lindex $span 1] - [lindex $span 0]}] }
     set step  [expr {$total / [llength $ports]}]
@@ -351,6 +488,40 @@ if {$portrait} {
         [list [list [expr {$y0 + $pin_margin}] [expr {$south_y - $macro_halo}]]] $pin_hor_layers
     place_edge east {scan_en test_mode scan_in scan_out} \
         [list [list [expr {$slot_y0 + $macro_halo}] [expr {$slot_y1 - $macro_halo}]]] $pin_hor_layers
+} elseif {$w128} {
+    # clk enters at the south mouth of the south row's middle channel, on the
+    # trunk layer, so that the root buffer stands beside it and the trunk runs
+    # up the channel to the centre band.
+    lassign [lindex $channels 4] west east
+    set middle [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $dbu}]
+    place_pin -pin_name clk -layer M7 -location [list $middle 0] -force_to_die_boundary
+
+    # The register port's pins stand at the south mouth of the row's west
+    # channel, below its logic at the west end of the centre band.
+    lassign [lindex $channels 3] west east
+    place_edge south {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata rst_n} \
+        [list [list [expr {[[$west getBBox] xMax] / double($dbu) + $macro_halo}] \
+                    [expr {[[$east getBBox] xMin] / double($dbu) - $macro_halo}]]] $pin_ver_layers
+
+    # Headers and commands enter beside the centre band, between the rows.
+    place_edge west {hdr_valid hdr_port hdr_buf_tag hdr_crc_ok hdr_data cmd_valid cmd_ready cmd_opcode cmd_port
+                     cmd_exchange_id} [list [list [expr {$band_y0 + $macro_halo}] [expr {$band_y1 - $macro_halo}]]] $pin_hor_layers
+
+    # Actions, verdicts and events leave along the whole east edge, behind the
+    # queues too, on layers that pass over the queues' M1 to M4 obstruction.
+    # The action data stand behind the action queue and the event data behind
+    # the event queue, so that the handshakes and verdicts take the middle,
+    # nearest the builder: action_ready behind the queue lost 47 ps at the
+    # first placement (run r023).
+    place_edge east {action_data action_valid action_ready verdict_valid verdict_code verdict_reason verdict_port
+                     verdict_buf_tag event_valid event_ready event_data} \
+        [list [list [expr {$y0 + $pin_margin}] [expr {$y1 - $pin_margin}]]] $pin_hor_layers
+
+    # Each chain's two ports stand side by side, in chain order west to east,
+    # as the chains are cut by x.
+    set scan_ports {scan_en test_mode}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
+    place_ports north $scan_ports [list [list [expr {$x0 + $pin_margin}] [expr {$x1 - $pin_margin}]]] $pin_ver_layers
 } else {
     # clk takes the middle of the south slot, where the root buffer follows it,
     # on M7 so that the trunk starts on its own layers.

@@ -19,9 +19,12 @@ set low_power [expr {$variant eq "low_power"}]
 # The spare variant builds release 1.1's function again with release 1.1's
 # settings and adds spare cells, as the base of release 1.4. The portrait
 # variant is release 1.5, release 1.4's function on a portrait outline with
-# its own floorplan, pins, grid and tree, and the same spare cells.
+# its own floorplan, pins, grid and tree, and the same spare cells. The w128
+# variant is release 1.6, release 1.4's function with a window of 128 frames
+# and two bitmap macros in each bank, on a larger landscape outline.
 set portrait   [expr {$variant eq "portrait"}]
-set spare_base [expr {$variant in {spare portrait}}]
+set w128       [expr {$variant eq "w128"}]
+set spare_base [expr {$variant in {spare portrait w128}}]
 
 # The layout tool's own commands stand behind hooks that the tool layer gives.
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
@@ -97,6 +100,9 @@ set fixed_core      [expr {$grade eq "850mhz" && $variant eq "release" ? {} : {1
 # The derivative keeps release 1.0's core area turned to 1.5:1 north-south,
 # 1,864 sites by 560 rows.
 if {$portrait} { set fixed_core {100.656 151.200} }
+# The w128 derivative's core was sized from its trial synthesis and routed
+# trial (run r023) and is fixed with its RTL: 3,038 sites by 405 rows.
+if {$w128} { set fixed_core {164.052 109.350} }
 set site            asap7sc7p5t
 set row_height      0.270
 set site_width      0.054
@@ -105,6 +111,11 @@ set state_macro     fakeregfile_128x64
 set queue_macro     fakeram7_64x256
 set west_strip      20.0
 set bank_channel    18.0
+# The row cut keeps a row beside a macro only if it holds 14 um between its
+# end caps. Release 1.0's channels of 18.0 um therefore hold no rows. The w128
+# derivative needs them, at least at the mouth where clk enters, so its
+# channels are 18.4 um.
+if {$w128} { set bank_channel 18.4 }
 set bank_slot       20.0
 set macro_halo      2.0
 set pin_inset       0.018
@@ -114,6 +125,12 @@ set mouth_depth     6.0
 set north_strip     12.0
 set queue_channel   18.0
 set pin_margin      0.5
+# The w128 derivative's macro rows: the two bitmap macros of a bank stand
+# back to back, parted by their two halos. The gap between the south row and
+# the action queue must carry the queue's nets up its vertical tracks; the
+# derivation is in the specification, and release 1.0's 8.4 um is the least.
+set back_gap        4.0
+set queue_gap_min   8.4
 
 set tap_cell        TAPCELL_ASAP7_75t_R
 set tap_distance    25
@@ -188,6 +205,10 @@ set pair_gap        6.0
 # a quarter pitch west, its westmost column stood 35 um from the west bank
 # column, whose state macro read 1.57% of drop (run r020).
 set vdd_column_offset [expr {$portrait ? 0.0 : $bump_pitch / 4}]
+# The w128 derivative's queues stand on the east edge, the event queue 30 um
+# from a column by release 1.0's rule, so its columns are set from that edge:
+# the eastmost, VDD's, stands this far inside the core.
+set east_column_inset 5.0
 
 #------------------------------------------------------------------------------
 # Placement
