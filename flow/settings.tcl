@@ -205,9 +205,9 @@ set pair_gap        6.0
 # a quarter pitch west, its westmost column stood 35 um from the west bank
 # column, whose state macro read 1.57% of drop (run r020).
 set vdd_column_offset [expr {$portrait ? 0.0 : $bump_pitch / 4}]
-# The w128 derivative's queues stand on the east edge, the event queue 30 um
-# from a column by release 1.0's rule, so its columns are set from that edge:
-# the eastmost, VDD's, stands this far inside the core.
+# The w128 derivative's queues stand on the east edge, the event queue up to
+# 32 um from a VSS column by release 1.0's rule, so its columns are set from
+# that edge: the eastmost, VDD's, stands this far inside the core.
 set east_column_inset 5.0
 
 #------------------------------------------------------------------------------
