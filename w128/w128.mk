@@ -97,6 +97,7 @@ w128-handoff: w128-synth
 	$(W128_MAKE) VIEWS=$(W128_VIEWS) handoff
 
 w128-views: w128-synth
+	@mkdir -p $(W128_VIEWS)
 	$(W128_MAKE) VIEWS=$(W128_VIEWS) views
 
 w128-picture: w128-synth
