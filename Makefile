@@ -223,8 +223,12 @@ LAYOUT_PICTURE_WIDTH ?= 640
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(FINAL).def flow/picture.tcl
-	$(call run,readme picture,STAGE=final PICTURE_DEF=$(FINAL).def PICTURE_OUT=$@ PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/final/readme_picture.log)
+# A picture of another stage names it and its DEF.
+LAYOUT_STAGE ?= final
+LAYOUT_DEF   ?= $(FINAL).def
+
+$(LAYOUT_PICTURE): $(LAYOUT_DEF) flow/picture.tcl
+	$(call run,readme picture,STAGE=$(LAYOUT_STAGE) PICTURE_DEF=$(LAYOUT_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) PICTURE_PLAIN=1 $(PICTURE) flow/picture.tcl,$(BUILD)/$(LAYOUT_STAGE)/readme_picture.log)
 
 #------------------------------------------------------------------------------
 # Checks
