@@ -40,7 +40,6 @@ set core_x    [expr {[$core_box xMin] / double($dbu)}]
 set centre_x  [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
 set half      [expr {$bump_pitch / 2}]
 set vdd_x     [expr {$centre_x - $vdd_column_offset - $core_x}]
-if {$w128} { set vdd_x [expr {[$core_box xMax] / double($dbu) - $east_column_inset - $core_x}] }
 set column    [expr {$vdd_x - floor($vdd_x / $half) * $half}]
 if {$column - $pair_gap / 2 < $top_width} { set column [expr {$column + $half}] }
 set first     [expr {round(($vdd_x - $column) / $half) % 2 ? "GROUND" : "POWER"}]

@@ -204,11 +204,12 @@ set pair_gap        6.0
 # narrower die takes five columns, VDD at the centre and both edges: with VDD
 # a quarter pitch west, its westmost column stood 35 um from the west bank
 # column, whose state macro read 1.57% of drop (run r020).
-set vdd_column_offset [expr {$portrait ? 0.0 : $bump_pitch / 4}]
-# The w128 derivative's queues stand on the east edge, the event queue up to
-# 32 um from a VSS column by release 1.0's rule, so its columns are set from
-# that edge: the eastmost, VDD's, stands this far inside the core.
-set east_column_inset 5.0
+# The w128 derivative's die holds eight columns, centred on it so that the
+# macros at both edges lie within about 10 um of one rail and 28 um of the
+# other. Its columns first stood 5 um inside the east edge, over the queues,
+# and the state macros at the west edge then lay up to 37 um from VDD and
+# read 1.90% (run r024).
+set vdd_column_offset [expr {$portrait ? 0.0 : $w128 ? -3.5 * $bump_pitch / 2 : $bump_pitch / 4}]
 
 #------------------------------------------------------------------------------
 # Placement
