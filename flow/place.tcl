@@ -266,6 +266,27 @@ foreach round {1 2} {
     read_sdc $func_sdc
     detailed_placement
 }
+
+# The repair inside timing-driven placement may take a port's buffer for a
+# repeater and remove it (reg_wdata[8] of the w128 derivative, run r025). A
+# port that meets logic directly gets a buffer of its own again.
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[regexp {^(clk|reg_clk|scan_|test_mode)} [$bterm getName]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr rebuffered
+}
+if {$rebuffered} {
+    puts "place: $rebuffered ports given back their buffer"
+    detailed_placement
+}
 global_connect
 
 #------------------------------------------------------------------------------

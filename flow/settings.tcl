@@ -217,6 +217,8 @@ set vdd_column_offset [expr {$portrait ? 0.0 : $w128 ? -3.5 * $bump_pitch / 2 : 
 
 set signal_layers   M2-M7
 set place_density   0.62
+# The port buffer that placement inserts
+set port_buffer     BUFx3_ASAP7_75t_L
 set place_seed      1
 set slew_margin     10
 set cap_margin      10
