@@ -434,3 +434,71 @@ the macro read paths keep their wire lengths. The farthest clock sink lies
 146 um from the cross's centre, against 128 um released, and the static IR
 drop rises to about 0.9%. The north strip and the tracks through the slots
 and the centre band also held.
+
+
+7. The 128-frame window derivative
+==================================
+
+The 128-frame window derivative (``recovery_engine_w128``, release 1.6) is
+release 1.4's function with the window ``SEQ_WINDOW`` at 128, the top of the
+specified range, for storage arrays that send sequences of up to 128 frames.
+Each bank then holds two bitmap macros, fourteen macros in all, on a larger
+landscape outline. Its plan was reviewed in the same way before its RTL was
+written, and the findings below were taken into it. The runs and checks named
+are those of ``signoff/recovery_engine_w128.toml``.
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| W1   | The planned timing fix could not reach the   | serious  | The S4 window logic works in two 64-bit  | the class report at trial      |
+|      | paths that grow. For back-to-back headers of |          | halves in parallel on the loop's input,  | placement (loop and S4 verdict |
+|      | one exchange the S4 input is the previous S4 |          | steered by offset bit 6 and the low      | from the ``h5_`` and ``h4_``   |
+|      | result, so summaries computed in S3 reach    |          | half's all-ones flag, so that the loop   | registers at SS aged, beside   |
+|      | only the other leg of the 2:1 choice. The    |          | grows by one 2:1 choice (specification,  | release 1.4's, run r023); the  |
+|      | lowest zero, frame seen, all ones, below     |          | section 25.3)                            | bench's back-to-back run       |
+|      | span and gap each gain a level at 128 bits,  |          |                                          | across bits 63 and 64 in every |
+|      | about 25 ps at SS aged, on a loop that keeps |          |                                          | bank                           |
+|      | 94 ps of its 1,176 ps                        |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| W2   | The bench patch missed expectations that     | serious  | Every expectation that depends on the    | the derivative's window and    |
+|      | depend on the window. The window run expects |          | window derives from it, and the          | directed runs, each seen       |
+|      | HOLD COUNT_ONLY at offsets 80 and 81, and    |          | derivative's case folder                 | failing with the release's     |
+|      | case 4 expects COUNT_ONLY at offsets 64 to   |          | ``tests/cases/w128/`` holds every case   | values before passing (run     |
+|      | 67 with two events; at 128 both lie in the   |          | that its bench reads, the release's and  | r024)                          |
+|      | window. The locked bench reads one folder    |          | ECO 2's, with window and ID values set.  |                                |
+|      | from ``case_01`` until a file is missing and |          | The release's folders stay unchanged     |                                |
+|      | then ECO 2's, so a folder of the changed     |          |                                          |                                |
+|      | cases alone either runs the release's case 4 |          |                                          |                                |
+|      | or stops at a missing ``case_01``            |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| W3   | The south row closed in the action queue's   | serious  | The gap to the queue is derived from its | the floorplan script's gap     |
+|      | pins. Its data pins lie on its west edge     |          | 520 nets against the vertical tracks     | check; global route with no    |
+|      | from 0.05 to 31.78 um, below the top of the  |          | (at least 9.7 um, and never less than    | overflow at the queue (runs    |
+|      | south row, so a row that runs up to the      |          | release 1.0's 8.4 um) and checked by the | r023 and r024)                 |
+|      | queue leaves them no channel. With release   |          | floorplan script. The register port's    |                                |
+|      | 1.0's register corner of 20 um the row needs |          | logic moves to the band's west end, its  |                                |
+|      | about 172 um against a core of 166 to 172 um |          | pins to the south mouth of the row's     |                                |
+|      |                                              |          | west channel, and ``clk`` enters at the  |                                |
+|      |                                              |          | middle channel's south mouth with the    |                                |
+|      |                                              |          | root buffer beside it                    |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| W4   | With both queues flush with the east edge    | minor    | The specification derives the east       | the floorplan check's pin      |
+|      | and no pin behind them, 344 pins would share |          | edge's span and slot use. The pins stand | sides, the pin map in the      |
+|      | about 26 to 30 um, 63 to 73% of the slots    |          | along the whole edge, the data buses     | specification, and global      |
+|      |                                              |          | behind the queues on layers above their  | route at the east edge (runs   |
+|      |                                              |          | M1 to M4 obstruction                     | r023 and r024)                 |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| W5   | The floorplan check fixed one arrangement of | minor    | The check reads the macros, their        | the check on the derivative,   |
+|      | state and bitmap macros, one bitmap macro    |          | orientations and the channels from a     | seen failing with the          |
+|      | east of each state macro, so six macros a    |          | table of each configuration, as it reads | landscape table (its           |
+|      | row in three channels failed the placed      |          | outlines and pin edges                   | self-test, in CI)              |
+|      | check in CI                                  |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+The review found these budgets holding: 5,207.7 um2 of macros and an assumed
+macro power of 23.8 mW; a centre band of 43 to 47 um between the rows; about
+292 nets against about 1,150 vertical tracks in a channel; the farthest
+low-half read pin about 91 um from the merge; and the farthest clock sink
+about 140 um from the band's centre. ``clk`` on the south edge behind a full
+macro row would have left its first buffer at least 35.6 um away, the case of
+R11, so it enters at a channel's mouth.

@@ -1524,9 +1524,9 @@ chain carries its own data, so they must be ignored.
 ===================
 
 The ID register (address 0x00) tells the releases apart only as far as the
-table below shows. Its second byte tells the portrait derivative (02) from the
-landscape engine (01), and its low byte counts the metal revisions of each
-base.
+table below shows. Its second byte tells the landscape engine (01), the
+portrait derivative (02) and the 128-frame window derivative (03) apart, and
+its low byte counts the metal revisions of each base.
 
 ==========  ===================================================================
 ID          Releases that read it
@@ -1535,6 +1535,7 @@ ID          Releases that read it
             low-power build) and the spare-cell base of release 1.4
 0x52450101  1.4 (ECO 2)
 0x52450200  1.5 (the portrait derivative)
+0x52450300  1.6 (the 128-frame window derivative), from its first pass on
 ==========  ===================================================================
 
 Firmware therefore cannot tell release 1.0 from release 1.1, the grade, the
@@ -1542,7 +1543,9 @@ low-power build or the spare-cell base by the ID. The grade's RTL patch
 changes only the clock period in the package, and ECO 1's patch leaves the ID
 constant as it is. ECO 2 sets bit 0, and the derivative's patch, applied after
 ECO 2's, sets the ID to 0x52450200, so that a later metal revision of either
-base still reads differently from the other.
+base still reads differently from the other. The 128-frame window
+derivative's patch, also applied after ECO 2's, sets it to 0x52450300, and a
+firmware that reads 03 in the second byte finds a window of 128 frames.
 
 The releases before 1.4 are described below as they were released, with the run records that hold their figures. Section numbers and file names in it are those of the release.
 

@@ -296,13 +296,17 @@ Addr   Name              Domain  Access  Reset         Meaning
 =====  ================  ======  ======  ============  ===========================================
 0x00   ID                reg     RO      0x52450101    block identifier and version, [15:8] base
                                          (releases     (01 landscape engine, 02 portrait
-                                         1.0 to 1.3    derivative), [7:0] metal revision of
-                                         and the       that base
-                                         spare base:
+                                         1.0 to 1.3    derivative, 03 128-frame window
+                                         and the       derivative), [7:0] metal revision of
+                                         spare base:   that base
                                          0x52450100;
                                          portrait
                                          derivative:
-                                         0x52450200)
+                                         0x52450200;
+                                         128-frame
+                                         window
+                                         derivative:
+                                         0x52450300)
 0x01   STATUS            reg     RO      from core     [0] core not ready (in reset or sweeping),
                                                        synchronized to reg_clk
 0x10   CONTROL           core    RW      0x00000001    [0] scanner enable, [1] duplicate events

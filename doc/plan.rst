@@ -1614,3 +1614,275 @@ The scan ports are on the east edge, so each clock domain is cut into strips
 by height, and a chain runs west along the south half of its strip and back
 east along the north half, and its two ends are wired to its ports in the
 east slot.
+
+
+25. Release 1.6, the 128-frame window derivative
+================================================
+
+Release 1.6, ``recovery_engine_w128``, is release 1.4's function with the
+window ``SEQ_WINDOW`` at 128, the top of the range of section 6. Storage
+arrays move large transfers as sequences of up to 128 frames (256 KB in 2 KB
+frames). At the window of 64, every frame beyond the 64th of such a sequence
+is counted only, so one lost or reordered frame in its second half holds the
+rest of the sequence. It is a new base and not a drop-in for releases 1.0 to
+1.5: its port list, pin edges, registers and every other function are release
+1.4's, while its outline, pin places, floorplan, power grid and clock tree are
+its own. The rule of section 6 does not change, and its W is 128.
+
+25.1 Function and ID
+--------------------
+
+The RTL is release 1.4's with an RTL patch applied after ECO 2's to a copy.
+``SEQ_WINDOW_LOG2`` is 7. The bitmap read and write data of each bank are
+``SEQ_WINDOW`` bits wide, and the state word keeps its 64 bits. A frame at
+offset 128 or above of a sequence that is not count-only falls back to
+count-only tracking and raises WINDOW_FALLBACK, delivered IN_ORDER only if its
+offset is exactly 128 and all 128 bits are set. The one-cycle loop stays one
+cycle and the verdict latency stays 8 cycles.
+
+The ID reads 0x52450300. Bits 15 to 8 tell this derivative (03) from the
+landscape engine (01) and the portrait derivative (02), and bits 7 to 0 count
+the metal revisions of its own base. The bench patch, written from this
+section and section 6 by another author than the RTL patch, sets the window
+and the bitmap width of the model, the ID in the model and in the release
+probe of test=reg_reset, and every expectation of the bench that depends on
+the window. The derivative's bench reads its cases from
+``tests/cases/w128/``, which holds every case that it reads, the release's
+and ECO 2's, with the window and ID values set.
+
+25.2 Macros
+-----------
+
+Each bank holds one state macro and two bitmap macros, fourteen macros in
+all, each of a master that the releases already use.
+
+=============================  ==================================  ====================  =====  ==================
+Use                            Instances                           Macro                 Count  Wrapper
+=============================  ==================================  ====================  =====  ==================
+sequence state, banks 0 to 3   ``u_state_bank[0..3]``              fakeregfile_128x64    4      ``sram_state``
+bitmap bits 63 to 0            ``u_bitmap_bank[0..3].g_part[0]``   fakeregfile_128x64    4      ``sram_bitmap``
+bitmap bits 127 to 64          ``u_bitmap_bank[0..3].g_part[1]``   fakeregfile_128x64    4      ``sram_bitmap``
+event queue                    ``u_event_queue``                   fakeregfile_128x64    1      ``sram_event_queue``
+action queue                   ``u_action_queue``                  fakeram7_64x256       1      ``sram_action_queue``
+=============================  ==================================  ====================  =====  ==================
+
+``sram_bitmap`` holds ``SEQ_WINDOW / 64`` macros that share the bank's read
+and write addresses and enables. Each macro has its own read and write clock
+gates, so that a clock pin toggles only on its port's access. The macros take
+5,207.7 um2 (13 x 8.36 x 33.60 + 33.25 x 46.80 um), and their assumed power
+is 23.8 mW (13 x 1.6 + 3.0 mW).
+
+25.3 Window logic in S4
+-----------------------
+
+For back-to-back headers of one exchange the S4 input is the previous S4
+result, so nothing computed in S3 reaches the window logic on the loop. At
+128 bits each of its functions would gain a logic level. The S4 window logic
+therefore works in two halves of 64 bits in parallel on the loop's input, and
+the loop grows by one 2:1 choice, steered by offset bit 6 and the low half's
+all-ones flag:
+
+* frame seen is the addressed bit of the half that offset bit 6 selects;
+* all ones is the AND of the halves' all-ones flags;
+* the offset is the lowest zero bit if it addresses the low half and equals
+  the low half's lowest zero, or addresses the high half, the low half is all
+  ones and it equals the high half's lowest zero;
+* each half sets its own bit of the offset, and the gap is the OR of the
+  halves' gaps, each with its mask of the bits below the new span (below the
+  old span or below the offset).
+
+The split is proved equal to the plain 128-bit logic over the whole tracker,
+with every register cut free. The budget of both the loop and the S4 verdict
+is that of section 19.4, 1,141 ps of register overhead and logic at SS aged,
+and both are judged on the placed design in the flow's class report beside
+release 1.4's.
+
+=============================================  ===========  ===========
+Worst setup slack at placement, SS aged        Release 1.4  Release 1.6
+=============================================  ===========  ===========
+header-lane loop (``h5_`` to ``h5_``)          155.5 ps     161.3 ps
+S4 verdict (to ``verdict_code``, ``_reason``)  33.9 ps      85.9 ps
+whole block                                    33.9 ps      33.1 ps
+=============================================  ===========  ===========
+
+25.4 Size
+---------
+
+Synthesis gives 16,657 cells, against the plan's estimate of about 17,500
+and release 1.4's 15,271, and 4,098 registers against 3,904. The exchange
+tracker takes the growth (7,778 cells against 6,340): the wider S3 merge and
+forwarding, the three 128-bit bitmap registers of the header lane and the
+window logic of two halves. The locked ceiling of 35,000 cells stands.
+
+25.5 Outline
+------------
+
+The core follows the rule of section 19.1, 52% utilization of cells, taps and
+macros at 1.5:1 east-west with release 1.0's margins of 2.16 um, and it is
+sized from the derivative's synthesis and routed trial (run r023). The
+height moves in steps of eight rows (2.16 um), on which rows, M4 tracks and
+the macro rows meet, and the step nearest 52% is taken.
+
+=========================================================  =====================
+Item                                                       Value
+=========================================================  =====================
+synthesized cells with scan flops (trial)                  2,761.4 um2
+routed standard cells, taps and spares (trial)             4,186 um2
+growth from synthesis to routing                           1.52
+fourteen macros                                            5,207.7 um2
+core at 52% utilization, (4,186 + 5,207.7) / 0.52          18,065 um2
+height, (18,065 / 1.5) ^ 0.5 = 109.7 um, in steps of       405 rows, 109.350 um
+eight rows of 0.270 um
+width, 1.5 x 109.350 = 164.03 um, in sites of 0.054 um     3,038 sites,
+                                                           164.052 um
+core                                                       17,939.1 um2,
+                                                           aspect 1.5002
+die, with margins of 2.16 um                               168.372 x 113.670 um,
+                                                           19,138.9 um2
+=========================================================  =====================
+
+The next steps, 397 and 413 rows, would give about 54.5% and 50.4%. The
+frozen RTL's first full pass fills the core to 52.6% (run r024).
+
+25.6 Floorplan
+--------------
+
+The floorplan keeps release 1.0's flow from west to east with two macro rows,
+banks 0 and 1 flush with the north edge and banks 2 and 3 with the south
+edge. Macro rows stand on the grid of 2.16 um on which rows and M4 tracks
+meet, and each macro's x is set on the site grid so that an M5 track lies
+just inside its pins. The regions are listed below.
+
+==============  ==================================================================================
+Region          Contents
+==============  ==================================================================================
+macro rows      six bank macros a row, each facing another across one of three channels of 18.4
+                um, the two bitmap macros of a bank back to back 4.0 um apart (their halos):
+                state 0 (MY) | bitmap 0 low (R0), bitmap 0 high (MY) | bitmap 1 high (R0),
+                bitmap 1 low (MY) | state 1 (R0), and the same for banks 2 and 3. A row is 114.1
+                um long from the core's west edge, and every channel opens into the centre band
+centre band     42.0 um between the rows, holding intake and decode at its west end beside the
+                header and command pins, the S3 merge, the S4 loops of both lanes, the qualifier
+                table, the register port logic and crossings at the west end above the south row,
+                and the action builder and verdict output at the east end
+north-east      41.3 um between the north row and the event queue (R0, pins west), which stands
+                flush with the north and east edges
+south-east      the action queue (R0, pins west) flush with the south and east edges, 16.3 um
+                east of the south row
+==============  ==================================================================================
+
+The row cut keeps a row beside a macro only where 14 um remain between its
+end caps after the halos of 2 um. Release 1.0's channels of 18.0 um (18.15 um
+once on the track grid) therefore hold no rows at all, and neither do those of
+releases 1.1 to 1.5. The derivative's channels of 18.4 um keep their rows,
+with taps, so that the root buffer of ``clk`` can stand at a channel's mouth
+and repair cells can stand beside the macro pins. The part of each channel
+row that a mouth keep-out covers (6 um deep) is dropped with its end caps, and
+a band tap that the tap pattern puts under a keep-out moves along its row to
+the keep-out's nearer side, by at most half its width.
+
+The action queue's 512 data pins and 8 control pins lie on its west edge
+below the top of the south row, so each of its nets climbs the gap between the
+row and the queue on a vertical track. The gap must hold them on M3, M5 and
+M7 less the global router's reserve, which the floorplan script computes and
+checks.
+
+=============================================================  ============
+Item                                                           Value
+=============================================================  ============
+nets at the action queue's pins                                520
+vertical tracks per um: M3 (0.75 / 0.036), M5 and M7 (0.90 /   53.6
+0.048 and 0.90 / 0.064)
+gap needed, 520 / 53.6, and at least release 1.0's 8.4 um      9.7 um
+gap between the south row and the queue                        16.3 um
+south row, 114.1 + 16.3 + 33.25 um                             163.7 um of
+                                                               164.05 um
+=============================================================  ============
+
+25.7 Pins by edge
+-----------------
+
+Each interface keeps the edge of section 15. Each edge holds its pins on two
+layers in turn, on release 1.0's layers, spread evenly over their span, with
+each bus in bit order along its edge. The pins per edge are listed below with
+the span over which they are spread and the share of that span's slots
+(every second track: 0.096 um on M4 and M5, 0.128 um on M6 and M7) that they
+use.
+
+=====  ===========================================  ====  ======================  ======  ==========
+Edge   Interfaces, in order                         Pins  Span                    Layers  Slots used
+=====  ===========================================  ====  ======================  ======  ==========
+west   headers, commands, south to north            230   38.0 um beside the      M4, M6  33.2%
+                                                          centre band
+east   action data, action handshakes, verdicts,    344   108.3 um, the whole     M4, M6  17.4%
+       event handshakes, event data, south to             edge, behind both
+       north                                              queues
+south  register port, then ``rst_n``, west to east  78    14.6 um, the south      M5, M7  29.3%
+                                                          mouth of the west
+                                                          channel
+south  ``clk``                                      1     the south mouth of the  M7
+                                                          middle channel
+north  scan and test, each chain's two ports        34    163.1 um, the whole     M5, M7  1.1%
+       together, west to east                             edge
+=====  ===========================================  ====  ======================  ======  ==========
+
+Only the centre band is free of macros on the west edge, so the header and
+command pins take a third of its slots, against 12% on release 1.0's west
+edge. The east edge's free span between the queues is about 25 um, which
+would give 344 pins 76% of its slots. The data buses therefore stand behind
+the queues and are routed above their M1 to M4 obstruction, as release 1.0's
+action pins are, and the handshakes and verdicts take the middle of the edge,
+nearest the action builder and the verdict output. With ``action_ready``
+behind the action queue, its path lost 47 ps at the first placement (run
+r023).
+
+25.8 Power grid
+---------------
+
+The grid keeps the layers and pitches of section 17: M1 and M2 rails, M5
+straps of 0.12 um every 2.7 um that also reach the macros' M4 rails, M6 and
+M7 for the via stacks alone, M8 straps of 0.8 um every 5 um and M9 pairs of
+1.6 um under each bump column. The bump sites are 40 um apart for each rail,
+VSS half a pitch from VDD both ways. The die, 168.4 um wide, holds eight
+columns 20 um apart with their straps inside the core, and they stand centred
+on it, VSS's westmost at 14.2 um and VDD's eastmost at 154.2 um. The macros at
+both edges then lie within about 10 um of one rail and 28 um of the other.
+Release 1.0's rule, VDD's column a quarter pitch west of the centre, would
+leave the event queue up to 32 um from VSS. Columns set from the east edge
+over the queues left the west state macros up to 37 um from VDD, and their
+drop read 1.90% (run r024). The sites are listed below.
+
+=====  ==========================  ========================  =====
+Rail   Columns (x, um)             Rows (y, um)              Sites
+=====  ==========================  ========================  =====
+VDD    34.2, 74.2, 114.2, 154.2    8.8, 48.8, 88.8           12
+VSS    14.2, 54.2, 94.2, 134.2     24.8, 64.8, 104.8         12
+=====  ==========================  ========================  =====
+
+25.9 Clock and scan
+-------------------
+
+``clk`` enters on M7 at the south mouth of the south row's middle channel,
+and ``reg_clk`` among the register port's pins at the mouth of the west
+channel. The tree builder places each root buffer in the centre band, which
+left 52 ps of slew on the wire up the channel (run r023, limit 45 ps), so the
+flow moves each root buffer beside its pin after the tree is built, and the
+root drives the channel wire to the tree's first branch in the band. The
+trunks run on M6 and M7 only, within the insertion delay of 350 ps.
+
+The scan ports are on the north edge, each chain's two ports side by side in
+chain order from west to east, and the chains are cut into strips by x as in
+release 1.0.
+
+25.10 RTL freeze
+----------------
+
+The first full pass, from synthesis to GDS and a whole sign-off (run r024),
+called for no change of the RTL: placed timing met setup at SS aged with 33
+ps, the routed layout with 63.2 ps (run r025), and the loop and the S4
+verdict kept more than release 1.4's. It changed the bump columns (run r024)
+and gave a port back its buffer (run r025). The derivative's RTL is therefore frozen at commit
+b97a8da, its RTL patch, and with it the outline: a core of 164.052 x 109.350
+um (3,038 sites by 405 rows) in a die of 168.372 x 113.670 um (19,138.9 um2).
+A later change to the RTL or its tests is made as an ECO. The die area is to
+join the derivative's locked limits, as a goal on ``die_area_um2``.

@@ -23,7 +23,10 @@ base of release 1.4, r018 ECO 2 made on it in metal and vias only, and r019
 the release run of release 1.4, with every earlier release again. Runs r020
 and r021 are of the portrait derivative (release 1.5): its first floorplan,
 and its sign-off with the bump columns that r020 showed it needed. Run r022
-is the release run of release 1.5, with every earlier release again.
+is the release run of release 1.5, with every earlier release again. Runs
+r023 to r025 are of the 128-frame window derivative (release 1.6): its trial
+synthesis and floorplans, its first full pass with the sign-off that moved its
+bump columns, and the sign-off of the pass at its RTL freeze.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -50,4 +53,7 @@ r019   8b3eb17     release    +68.3        0         +14.8 (FF)       0         
 r020   e384e0f     signoff    +54.5        0         +14.6 (FF)       0         0      3,722        r020_portrait_first_floorplan.rst
 r021   f8ef17c     signoff    +52.4        0         +14.7 (FF)       0         0      3,748        r021_portrait_signoff.rst
 r022   e7b4507     release    +52.4        0         +14.7 (FF)       0         0      3,748        r022_release_1_5.rst
+r023   a76fc8d     place      +33.1        0         n/a              0         n/a    n/a          r023_w128_trial.rst
+r024   909cf86     signoff    +80.6        0         +14.1 (FF)       0         0      4,165        r024_w128_first_pass.rst
+r025   c5c6581     signoff    +63.2        0         +14.4 (FF)       0         0      4,152        r025_w128_signoff.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

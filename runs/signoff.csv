@@ -111,3 +111,19 @@ recovery_engine_spare,setup_slack_ns,0.070701
 recovery_engine_spare,synth_cells,15258
 recovery_engine_spare,timed_endpoints,37024
 recovery_engine_spare,wire_length_um,222426
+recovery_engine_w128,bench_cycles,21905
+recovery_engine_w128,bench_headers_per_cycle,1
+recovery_engine_w128,bench_verdict_latency_cycles,8
+recovery_engine_w128,cell_area_um2,4151.83
+recovery_engine_w128,core_area_um2,17939.1
+recovery_engine_w128,die_area_um2,19138.8
+recovery_engine_w128,excepted_endpoints,5080
+recovery_engine_w128,exceptions,16
+recovery_engine_w128,hold_slack_ns,0.014394
+recovery_engine_w128,max_delays_ns,1.176
+recovery_engine_w128,period_ns,1.176
+recovery_engine_w128,power_mw,47.3181
+recovery_engine_w128,setup_slack_ns,0.063197
+recovery_engine_w128,synth_cells,16643
+recovery_engine_w128,timed_endpoints,39968
+recovery_engine_w128,wire_length_um,263905

@@ -81,6 +81,7 @@ its own outline and pins, not a drop-in for the earlier releases.
 | 1.4 base, spare cells | 8b3eb17 | `signoff/recovery_engine_spare.toml` | signed off | r017, r019 |
 | 1.4, ECO 2 on the base | 8b3eb17 | `signoff/recovery_engine_eco2.toml` | signed off | r018, r019 |
 | 1.5, portrait derivative | e7b4507 | `signoff/recovery_engine_portrait.toml` | signed off | r020, r021, r022 |
+| 1.6, 128-frame window derivative | c5c6581 | `signoff/recovery_engine_w128.toml` | in progress, not released: first full pass signed off (r025), RTL and outline frozen; its die area is still to join the locked limits | r023, r024, r025 |
 
 Release 1.2 (09f80cd) was the 1.0 GHz grade before its bench copy was
 corrected, and was not signed off; 1.2.1 replaced it.
@@ -96,7 +97,9 @@ build, the spare base and the derivative. `make signoff` rebuilds every
 release from a clean checkout to GDS and runs the sign-off command and the
 project's own checks on each layout. `make handoff-1.4` builds release 1.4's
 hand-off views, ECO 2's beside the base's, and `make handoff-1.5` release
-1.5's, each with its manifest. CI took 969 s alone on a clean clone of commit
-6092597, with the derivative's checks (added in 15f4e56), against 888 s for
-the landing's CI of commit cc34903 before them; nothing was left out of it
-for time. `make model` runs the Murphi models (outside CI).
+1.5's, each with its manifest. CI also runs the 128-frame window derivative's function checks and its
+flow through placement with the early sign-off and placed checks (`make
+w128-signoff` builds and signs it off alone). CI took 969 s alone on a clean
+clone of commit 6092597, and the landing's CI of commit 4078c0a 983 s; with
+the window derivative's checks it has not yet been timed alone, and nothing
+was left out of it for time. `make model` runs the Murphi models (outside CI).
