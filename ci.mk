@@ -75,10 +75,11 @@ ci-early: $(BUILD)/place/place.odb
 # Every stage of release 1.0 to GDS, then the sign-off command, the project's
 # own checks and the readback of the resolved constraints; then ECO 1 on that
 # database, the 1.0 GHz grade, the low-power build, the spare base, ECO 2
-# on the base and the portrait derivative, each with its own sign-off and the
-# same checks, and last the census of both 850 MHz layouts.
-# The checks run even
-# when a sign-off fails, so every verdict is seen.
+# on the base, the portrait derivative and the 128-frame window derivative,
+# each with its own sign-off and the same checks, and last the census of both
+# 850 MHz layouts. The checks run even when a sign-off fails, so every verdict
+# is seen. SIGNOFF_FLAGS=--release applies the release bars to every
+# configuration but the low-power build.
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-inputs handoff
@@ -92,5 +93,6 @@ signoff: signoff-inputs handoff
 	$(MAKE) spare-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) portrait-signoff || status=1; \
+	$(MAKE) w128-signoff || status=1; \
 	$(MAKE) census || status=1; \
 	exit $$status

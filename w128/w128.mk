@@ -92,7 +92,7 @@ w128-report-selftest: w128-finish
 
 W128_VIEWS = views/release-1.6/w128
 
-.PHONY: w128-handoff w128-views w128-picture
+.PHONY: w128-handoff w128-views w128-picture handoff-1.6
 w128-handoff: w128-synth
 	$(W128_MAKE) VIEWS=$(W128_VIEWS) handoff
 
@@ -102,15 +102,24 @@ w128-views: w128-synth
 
 w128-picture: w128-synth
 	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_w128.png layout-picture
+	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_1_6.png LAYOUT_PICTURE_WIDTH=440 layout-picture
 	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_w128_placed.png LAYOUT_PICTURE_WIDTH=800 LAYOUT_STAGE=place \
 	    LAYOUT_DEF=$(W128_BUILD)/place/place.def layout-picture
+
+handoff-1.6: w128-handoff
+	@mkdir -p build/release-1.6
+	rm -rf build/release-1.6/w128
+	cp -r $(W128_BUILD)/handoff build/release-1.6/w128
+	{ echo "Release 1.6 hand-off"; echo "===================="; echo; \
+	  echo "The 128-frame window derivative's layout is in w128/. Its MANIFEST.rst lists its"; \
+	  echo "views, their generator and their sums, and the commit that built them."; } \
+	    > build/release-1.6/MANIFEST.rst
 
 #------------------------------------------------------------------------------
 # Sign-off and the project's own checks on the derivative's layout
 #------------------------------------------------------------------------------
 
-# The frozen port list is that of release 1.4's final netlist, ECO 2's. The
-# derivative's own make target builds and signs it off alone.
+# The frozen port list is that of release 1.4's final netlist, ECO 2's.
 .PHONY: w128-signoff w128-own-checks
 w128-signoff: w128-handoff eco2-finish
 	signoff run $(W128_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/recovery_engine_w128; status=$$?; \
