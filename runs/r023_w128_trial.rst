@@ -23,7 +23,12 @@ Synthesis of the draft gave 16,418 cells and of the patch 16,657 cells, 4,098
 of them registers, against the plan's estimate of about 17,500 and release
 1.4's 15,271 (3,904 registers). Synthesis is flat, so the cells are counted by
 unit below with each logic cell given to the unit of the first register or
-macro that it drives (a count made outside the flow for this record).
+macro that it drives. The count was first made outside the flow; its script
+is now ``flow/cells_by_unit.py`` (``make w128-units``), which gives the
+release 1.6 column exactly. The release 1.4 column came from a trial synthesis
+of release 1.4's RTL that was not kept, and is not reproducible. ``make
+w128-units`` compares with release 1.5's synthesis instead, release 1.4's RTL
+with only the ID changed, which counts 15,236 cells (tracker 6,332).
 
 =========================  ===========  ===========
 Unit                       Release 1.4  Release 1.6

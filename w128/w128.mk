@@ -87,6 +87,20 @@ w128-report-selftest: w128-finish
 	    --selftest --report $(W128_REPORT)/selftest.rpt
 
 #------------------------------------------------------------------------------
+# Cells by unit
+#------------------------------------------------------------------------------
+
+# Against the portrait derivative's synthesis, which is release 1.4's RTL with
+# only the ID changed, built with the same settings.
+.PHONY: w128-units
+w128-units: w128-synth portrait-synth
+	@mkdir -p $(W128_REPORT)
+	python3 flow/cells_by_unit.py --reference $(PORTRAIT_BUILD)/synth/recovery_engine.v \
+	    --reference-name "release 1.5" --design $(W128_BUILD)/synth/recovery_engine.v \
+	    --design-name "release 1.6" > $(W128_REPORT)/units.rpt
+	cat $(W128_REPORT)/units.rpt
+
+#------------------------------------------------------------------------------
 # Hand-off views of the derivative
 #------------------------------------------------------------------------------
 
