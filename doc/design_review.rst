@@ -66,10 +66,15 @@ covers each case.
 |      | expire at 1.9977 s, dropping a frame that    |          | expiry window is stated.                 |                                |
 |      | arrived within E_D_TOV.                      |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R8   | Bank channels of 14 um leave rows of 10 um   | serious  | Bank channels are at least 18 um wide.   | signoff --early (CI),          |
-|      | after the halos, too narrow for well taps,   |          |                                          | floorplan check (CI)           |
-|      | so 496 rows hold cells more than 30 um from  |          |                                          |                                |
-|      | a tap.                                       |          |                                          |                                |
+| R8   | Bank channels of 14 um leave rows of 10 um   | serious  | Bank channels are at least 18 um wide    | signoff --early (CI),          |
+|      | after the halos, too narrow for well taps,   |          | (18.15 um on the track grid). They hold  | floorplan check (CI), run r026 |
+|      | so 496 rows hold cells more than 30 um from  |          | no rows at all in releases 1.0 to 1.5,   | (rows and cells in each        |
+|      | a tap.                                       |          | since the row cut needs 14 um between    | channel counted)               |
+|      |                                              |          | end caps after the halos, so no cell is  |                                |
+|      |                                              |          | left without a tap. They carry only the  |                                |
+|      |                                              |          | macro pin nets, whose buffers stand      |                                |
+|      |                                              |          | outside them. The window derivative's    |                                |
+|      |                                              |          | channels of 18.4 um keep rows with taps. |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R9   | The qualifier table (12,000 cells) and both  | serious  | The qualifier table was to sit in the    | run r002 (density and layout   |
 |      | lanes' merge and loops share a centre band   |          | west third. At 15,458 cells the band has | picture), floorplan check (CI) |

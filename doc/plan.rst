@@ -80,8 +80,9 @@ The verdict latency is 8 cycles and does not vary with traffic. Each bank reads
 at the end of S2 and writes at the end of S5, so a header uses each port of its
 bank once. The macros register their inputs, and no pipeline register stands
 between the S2 address logic or the S4 result registers and the macro pins,
-because one would add a cycle and a forwarding case. The bank channels hold
-repeaters and hold buffers only.
+because one would add a cycle and a forwarding case. No register stands in the
+bank channels, which hold no cells, and the repeaters and hold buffers of the
+macro pins stand outside them (section 15).
 
 Two ops on one exchange are ordered by their S2 cycles. A result formed in S4
 is written at the end of S5, and a read and a write of one address on the same
@@ -725,9 +726,15 @@ south edge    register port pins west of the south bank pairs, register logic an
 north edge    scan and test pins
 ============  ============================================================================
 
-A bank channel of 18 um keeps rows of 14 um after the 2 um macro halos, which
-is wide enough for well taps. Placement keep-outs cover the macro halos and the
-mouths of the bank channels. At the planned 50,000 cells the qualifier table
+The bank channels are 18.15 um wide on the track grid. The row cut keeps a row
+beside a macro only where 14 um remain between its end caps after the 2 um
+halos, so the channels hold no rows, no cells and no taps (counted in run
+r026). They carry the macro pin nets on M2 to M7, since the state macro's and
+the bitmap macro's pins both face into the channel, and the repeaters and hold
+buffers of those nets stand outside it, beyond its mouth in the centre band.
+No cell is therefore far from a tap. Placement keep-outs cover
+the macro halos and the mouths of the bank channels. Releases 1.1 to 1.4 keep
+this floorplan. At the planned 50,000 cells the qualifier table
 was to sit in the west third, because the centre band had no room for it. At
 15,448 cells the band has room, and region guides that held the table west
 cost up to 90 ps of setup and overflowed routing over the west macros (run
@@ -1537,9 +1544,12 @@ south region    51.8 um below the bank field. The action queue (R0, pins west) i
 The farthest bank pin lies 85.4 um from the cross's centre, against 86.6 um
 from the centre of release 1.0's band, so the one-cycle loop and the macro
 read paths see the same wire lengths. Placement keep-outs cover the macro
-halos and the mouth of each bank channel on the side of its slot. The
-channel between the queues is 18 um wide so that its rows keep 14 um after
-the halos and get taps. The action queue's data and address pins lie in the
+halos and the mouth of each bank channel on the side of its slot. The bank
+channels of 18.15 um on the track grid hold no rows (section 15) and carry the
+macro pin nets to the slots, and every buffer of those nets stands outside
+them. The channel between
+the queues is 18.42 um, which keeps rows of 14 um after the halos with taps
+(125 rows in the final layout). The action queue's data and address pins lie in the
 lower 40 um of its west edge, so an event queue beside it across the halos
 alone would have closed them in.
 
@@ -1710,9 +1720,11 @@ whole block                                    33.9 ps      33.1 ps
 
 Synthesis gives 16,657 cells, against the plan's estimate of about 17,500
 and release 1.4's 15,271, and 4,098 registers against 3,904. The exchange
-tracker takes the growth (7,778 cells against 6,340): the wider S3 merge and
-forwarding, the three 128-bit bitmap registers of the header lane and the
-window logic of two halves. The locked ceiling of 35,000 cells stands.
+tracker takes the growth (7,778 cells against 6,332 in release 1.5's
+synthesis of release 1.4's RTL, counted by ``make w128-units``): the wider S3
+merge and forwarding, the three 128-bit bitmap registers of the header lane
+and the window logic of two halves. The locked ceiling of 35,000 cells
+stands.
 
 25.5 Outline
 ------------
