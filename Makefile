@@ -263,3 +263,4 @@ include eco/eco2/eco2.mk
 include portrait/portrait.mk
 include ci.mk
 include w128/w128.mk
+include tools/window_proof.mk

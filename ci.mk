@@ -19,7 +19,8 @@ CI_CHECKS      = lock,design,bench,coverage,mutants
 # the base's flow through placement with its early sign-off and floorplan
 # targets. The portrait and w128 derivatives' benches run on their own
 # patched copies, and their flows through placement with their early
-# sign-off and placed checks.
+# sign-off and placed checks, and the w128 derivative's split window proof
+# with its self-test.
 ci: ci-function ci-eco1-function ci-grade-function ci-lp-function ci-spare-function ci-eco2-function \
     ci-portrait-function ci-w128-function place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp \
     ci-spare ci-portrait ci-w128
@@ -60,7 +61,7 @@ ci-portrait: portrait-early
 ci-w128-function: w128-sources
 	signoff run $(W128_CONFIG) --only lock,design,bench --out build/signoff/ci_w128_function
 
-ci-w128: w128-early
+ci-w128: w128-early w128-window-proof w128-window-proof-selftest
 	$(W128_MAKE) checks-placed check-floorplan-selftest
 
 ci-early: $(BUILD)/place/place.odb

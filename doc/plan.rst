@@ -1702,7 +1702,17 @@ all-ones flag:
   old span or below the offset).
 
 The split is proved equal to the plain 128-bit logic over the whole tracker,
-with every register cut free. The budget of both the loop and the S4 verdict
+with every register cut free, by ``make w128-window-proof``, which CI runs.
+The plain form is kept as a patch back from the split one
+(``w128/window_reference.patch``). Each form of the tracker is synthesized
+with every register kept by name, and the equivalence tool proves the plain
+form and the split form each equal to the split netlist, register by
+register (run r026). Two faults planted in the steering, the low half's
+all-ones flag inverted in the high half's lowest-zero test and frame seen
+read from the other half, each end in a counterexample in the proof's
+self-test. Synthesis of the tracker alone estimates that the plain form
+misses the 1,176 ps clock by 387 ps and that the split form meets it with
+18 ps to spare. The budget of both the loop and the S4 verdict
 is that of section 19.4, 1,141 ps of register overhead and logic at SS aged,
 and both are judged on the placed design in the flow's class report beside
 release 1.4's.
