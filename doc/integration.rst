@@ -21,7 +21,8 @@ These notes describe release 1.0, commit b3929d5, and section 15 gives what
 release 1.1 (ECO 1) changes for integration. Section 16 gives the 1.0 GHz
 grade and section 17 the low-power build of release 1.3. Section 18 gives
 release 1.4 (ECO 2 on the spare-cell base), section 19 the portrait derivative
-of release 1.5, and section 20 the release history. Release 1.0's release run r007
+of release 1.5, section 20 the 128-frame window derivative of release 1.6,
+and section 21 the release history. Release 1.0's release run r007
 built that commit from a clean checkout and gave SIGNOFF PASS with 30 checks
 passed, both in the whole run and at the release bars, and the project's own
 checks passed on the same layout. The RTL is frozen at commit 9033fae. The
@@ -1244,7 +1245,7 @@ It is a new base and not a drop-in for releases 1.0 to 1.4, because its
 outline, pins, floorplan, power grid, clock tree and scan chains are its own.
 Its function, registers, port list, firmware rules, resets, clocks, port
 budgets and verdict latency are release 1.4's, CONTROL[1] included, but for
-the ID, which reads 0x52450200 (section 20). The ``[frozen]`` table of its
+the ID, which reads 0x52450200 (section 21). The ``[frozen]`` table of its
 sign-off, ``signoff/recovery_engine_portrait.toml``, holds its port list to
 release 1.4's final netlist. The figures below are from run r021, the
 derivative's sign-off, committed in f8ef17c, which gave ``SIGNOFF PASS`` with 30
@@ -1520,7 +1521,335 @@ on spare flops, whose D is tied low) and never in scan shift, where each
 chain carries its own data, so they must be ignored.
 
 
-20. Release history
+20. Release 1.6, the 128-frame window derivative
+================================================
+
+Release 1.6 (``recovery_engine_w128``) is release 1.4's function with a
+SEQ_CNT window of 128 frames in place of 64, for storage arrays that move
+sequences of up to 128 frames (the specification, section 25). Each bank
+holds two bitmap macros, bits 63 to 0 in one and bits 127 to 64 in the other,
+so the block carries fourteen macros. Its port list, pin edges, registers,
+firmware rules, resets, clocks, port budgets and verdict latency are release
+1.4's, CONTROL[1] included, but for the window and the ID, which reads
+0x52450300 (section 21). A frame of a sequence falls back to count-only
+tracking at offset 128 from the sequence's base instead of 64, as the
+interface specification, section 1, states. The derivative is a new base and
+not a drop-in for releases 1.0 to 1.5, because its outline is larger, and its
+pin places, floorplan, power grid, clock tree and scan chains are its own.
+Its RTL is frozen at commit b97a8da, and with it the outline. The
+``[frozen]`` table of its sign-off, ``signoff/recovery_engine_w128.toml``,
+holds its port list to release 1.4's final netlist. The figures below are
+from run r025, the derivative's sign-off on commit c5c6581, which gave
+``SIGNOFF PASS`` with 30 checks passed, and the project's own checks passed
+on the same layout. Figures given as from the r025 layout were measured
+afresh on the final layout of run r025, whose final DEF has an md5 beginning
+a56c50e8, and on the hand-off netlist and SPEF built from it.
+
+20.1 Outline and pins
+---------------------
+
+The outline is listed below beside release 1.4's. The core lies 2.160 um
+inside the die on every side, as in release 1.0, and was sized from the
+derivative's synthesis and routed trial at 52% utilization (the
+specification, section 25.5).
+
+=========================  =====================================  =====================
+Figure                     Release 1.6                            Release 1.4
+=========================  =====================================  =====================
+core                       164.052 x 109.350 um (3,038 sites by   151.092 x 100.710 um
+                           405 rows)
+die                        168.372 x 113.670 um                   155.412 x 105.030 um
+die area                   19,138.8 um2                           16,322.9 um2
+core aspect                1.5002:1 east-west                     1.5003:1 east-west
+utilization, check         52.0% (judged, 48 to 56%)              52.1%
+utilization, sign-off      52.5%                                  52.1%
+macros                     14, 5,207.7 um2                        10, 4,084.2 um2
+signal pins                687                                    687
+=========================  =====================================  =====================
+
+The core, die, aspect and pins are from the r025 layout, the utilization from
+the project's floorplan check and from sign-off (r025).
+
+Each edge carries its pins on two layers in turn, M4 and M6 on the west and
+east edges and M5 and M7 on the south and north edges, as in release 1.4. The
+pins of each edge are spread evenly over their span, and every bus is in bit
+order along its edge, rising from south to north on the west and east edges
+and from west to east on the south and north edges. Each pin is one rectangle
+on the die edge of the sizes given in section 19.1. The pins per edge are
+listed below from the r025 layout, beside release 1.4's from ECO 2's final
+DEF. Used span and slots used are defined as in section 19.1.
+
+=====  ===================================  ====  =========  ==============  ==========  ===============
+Edge   Interfaces, in order                 Pins  Used span  Layers          Slots used  Release 1.4
+=====  ===================================  ====  =========  ==============  ==========  ===============
+west   headers, commands, south to north    230   37.8 um    M4 115, M6 115  33.4%       103.4 um, 12.2%
+east   action data, action handshakes,      344   108.1 um   M4 172, M6 172  17.5%       80.1 um, 23.6%
+       verdicts, event handshakes, event
+       data, south to north
+south  register port, then ``rst_n``,       78    14.4 um    M5 39, M7 39    29.7%       18.7 um, 22.8%
+       west to east
+south  ``clk``, at the middle channel       1     none       M7 1                        x 67.1 um
+north  scan and test, each chain's two      34    158.3 um   M5 17, M7 17    1.2%        153.8 um, 1.2%
+       ports together, west to east
+=====  ===================================  ====  =========  ==============  ==========  ===============
+
+Pins on one layer stand at least five tracks apart (0.288 um on the west edge,
+0.576 um on the east edge and 0.320 um on the south edge), where release 1.4's
+stand on every second track within their groups. The interfaces are listed
+below with their ports in the order in which they stand along the edge.
+Positions are measured from the die's south-west corner, along y on the west
+and east edges and along x on the south and north edges.
+
+=====  ======================================================  ====  ==============  ========================
+Edge   Ports, in order                                         Pins  Layers          Span along the edge (um)
+=====  ======================================================  ====  ==============  ========================
+west   ``hdr_valid``, ``hdr_port``, ``hdr_buf_tag``,           208   M4 104, M6 104  37.836 to 72.016
+       ``hdr_crc_ok``, ``hdr_data``
+west   ``cmd_valid``, ``cmd_ready``, ``cmd_opcode``,           22    M4 11, M6 11    72.204 to 75.664
+       ``cmd_port``, ``cmd_exchange_id``
+east   ``action_data``                                         256   M4 128, M6 128  2.796 to 83.152
+east   ``action_valid``, ``action_ready``                      2     M4 1, M6 1      83.436 and 83.792
+east   ``verdict_valid``, ``verdict_code``,                    20    M4 10, M6 10    84.060 to 90.064
+       ``verdict_reason``, ``verdict_port``,
+       ``verdict_buf_tag``
+east   ``event_valid``, ``event_ready``                        2     M4 1, M6 1      90.396 and 90.704
+east   ``event_data``                                          64    M4 32, M6 32    91.020 to 110.864
+south  ``reg_clk``, ``reg_rst_n``, ``reg_req``,                77    M5 39, M7 38    12.828 to 27.036
+       ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+south  ``rst_n``                                               1     M7 1            27.216
+south  ``clk``                                                 1     M7 1            59.344
+north  ``scan_en``, ``test_mode``, then ``scan_in[n]`` and     34    M5 17, M7 17    5.052 to 163.344
+       ``scan_out[n]`` for n from 0 to 15
+=====  ======================================================  ====  ==============  ========================
+
+``clk`` enters on M7 at the south mouth of the south row's middle channel,
+between bitmap 2 high and bitmap 3 high (x 50.0 to 68.6 um), so that the
+trunk starts on its own layers. The root buffer of its tree
+(``clkbuf_0_clk``, a BUFx16f) stands beside the pin at (59.346, 2.160) um and
+drives the wire up the channel to the tree's first branch in the centre band
+at (80.5, 66.7) um. The ``reg_`` pins stand on the south edge at the mouth of
+the west channel, between state 2 and bitmap 2 low (x 10.7 to 29.3 um), with
+the root buffer of ``reg_clk`` beside its pin at (12.852, 2.160) um. Most of
+the 76 flops of the register domain stand in that channel behind the pins.
+
+The queues stand flush with the east edge, the action queue from y 2.2 to
+49.0 um and the event queue from y 77.8 to 111.4 um, so only 28.8 um of the
+edge is free of both. The east pins therefore stand behind the queues as well,
+and their nets are routed above the queues' M1 to M4 obstruction: 147 action
+data pins stand behind the action queue, 91 between the queues, and the last
+18 action data pins, the handshakes, the verdicts and the event data, 106 pins
+in all, behind the event queue. Sign-off's routing check found no open, short
+or rule violation (r025). Release 1.4 carries the same 687 pins on the same
+edges, in groups near their logic and not in bit order (section 2).
+
+20.2 Timing by port
+-------------------
+
+The slack of each port group is listed below in ps, with setup at SS and hold
+at FF under the aged derates. Each figure is the worst port of its group, and
+the ports that section 19.2 leaves out are left out here too. Release 1.6's
+figures were timed on the r025 layout, with the hand-off netlist and SPEF, in
+a timer session of one corner and one thread each that loads the kit's
+Liberty and the functional constraints as the flow's reports do. The same
+sessions on ECO 2's final netlist and SPEF give release 1.4's figures of
+section 19.2 within 0.6 ps, and release 1.4's column is copied from there. No
+port reaches a macro but ``action_ready`` and ``event_ready``, whose worst
+paths end at registers, so no figure in the table rests on the macros' timing
+views.
+
+==========================  ==========  ==========  ==========  ==========
+Port group                  1.6 setup   1.6 hold    1.4 setup   1.4 hold
+==========================  ==========  ==========  ==========  ==========
+headers in                  283.8       16.4        297.7       15.7
+commands in                 117.7       17.5        287.6       16.3
+``cmd_ready`` out           385.5       77.3        418.5       64.5
+verdicts out                294.1       61.3        322.7       48.4
+actions out                 191.6       66.9        265.9       65.0
+``action_ready`` in         62.7        20.5        67.7        22.5
+events out                  284.0       56.9        315.4       51.1
+``event_ready`` in          63.6        19.5        70.7        28.6
+register port in            5,410.5     16.4        5,449.8     16.6
+register port out           5,747.9     46.2        5,750.6     47.2
+scan in                     426.0       18.7        361.9       19.2
+scan out                    356.2       56.3        355.1       58.0
+reset pins                  1,035.6     none        1,069.6     none
+==========================  ==========  ==========  ==========  ==========
+
+``action_ready`` and ``event_ready`` keep the least setup slack, as in release
+1.4, because each reaches its queue's read pointer and count in the same
+cycle. Their paths to the queue macros keep 158.4 and 195.6 ps, figures that
+rest on the macros' typical-only views and are estimates. The commands lose
+the most, 170 ps, on the path from ``cmd_opcode[0]`` through the command
+decode to the ``cmd_ready`` register, which carries two hold buffers (the
+flow's class report of run r025).
+
+Sign-off's worst setup path at SS aged runs between registers, through the
+carry of the HEADERS counter from ``u_register_port.headers[1]`` to
+``headers[31]``, at 63.2 ps (release 1.4: 68.3 ps, through ECO 2's gates), and
+its worst output at 200.5 ps (``action_data[1]``). The worst hold is 14.4 ps
+at FF aged, on the scan link from ``u_exchange_tracker.h2_local_id[7]`` to the
+SI pin of ``h5_state[0]`` (release 1.4: 14.8 ps). The flow's extraction gives
+56.6 ps and 15.2 ps on the same layout (section 14). None of these paths
+touches a macro.
+
+The core clock's insertion at SS aged is 167.5 to 230.2 ps (62.7 ps from the
+earliest to the latest sink) by the project's clock check, against 156.2 to
+213.5 ps in release 1.4, within the limit of 350 ps. That of ``reg_clk`` is
+58.0 to 80.0 ps. Sign-off puts the mean arrival at the 500 port registers of
+``core_clk`` at 197.8 ps at SS aged, with 5.5 ps of skew among them (release
+1.4: 185.3 ps and 5.0 ps), 147.9 ps at TT and 119.8 ps at FF, and at the 70
+port registers of ``reg_clk`` at 68.3 ps at SS aged. The parent delivers each
+clock earlier by these arrivals, as section 3 describes. The trunks stay on
+M6 and M7, with 518.6 um and 483.1 um against release 1.4's 324.9 um and
+364.5 um, and 38.5 um of pin access below M6 at the buffers (the clock wire
+length report of run r025). They are longer on the larger die, where the
+first branch stands 65 um north and 21 um east of the root.
+
+20.3 Power, current and IR-drop share
+-------------------------------------
+
+The figures are listed below from the sign-offs of the derivative (r025) and
+of release 1.4's ECO 2 (section 19.3), with the leakage at SS from
+``flow/leakage.tcl`` on the r025 layout. The workload is the derivative's
+bench run of the same length, whose sequences cross offset 128. The assumed
+macro power is 23.8 mW (13 x 1.6 + 3.0 mW), which sign-off adds to the power
+that the macros' Liberty gives. Every figure rests on the typical-only macro
+views and the assumed macro power, so each is an estimate.
+
+=========================================  ============  ============
+Figure                                     Release 1.6   Release 1.4
+=========================================  ============  ============
+power at TT, workload                      47.32 mW      35.21 mW
+macros, assumed power included             38.22 mW      27.41 mW
+macros, assumed power                      23.80 mW      17.40 mW
+macros, from their typical-only Liberty    14.42 mW      10.01 mW
+standard cells                             9.09 mW       7.80 mW
+spare cells                                0.058 mW      0.039 mW
+supply current at 0.70 V                   67.6 mA       50.3 mA
+leakage at SS, 100 C                       1.890 mW      1.366 mW
+leakage of the standard cells              0.0859 mW     0.0771 mW
+=========================================  ============  ============
+
+The derivative draws 17.3 mA (34%) more than release 1.4, and the macros give
+10.8 mW of the 12.1 mW rise. The macro, standard-cell and spare parts are
+summed from sign-off's power of each instance.
+
+The static drop of each rail is listed below at the 0.70 V supply of the
+analysis, with the parent's share of the 2% as in section 12.
+
+=====  ==========  ==========  ================================  ============  ============  ===========
+Rail   Block drop  Block drop  Worst point                       Parent share  Parent share  Release 1.4
+       (mV)        (%)                                           (%)           (mV)          drop (%)
+=====  ==========  ==========  ================================  ============  ============  ===========
+VDD    10.04       1.43        state bank 2 (6.556, 19.104)      0.57          3.96          0.62
+VSS    5.12        0.73        event queue (161.806, 94.320)     1.27          8.88          0.62
+=====  ==========  ==========  ================================  ============  ============  ===========
+
+The parent's share on VDD falls from 1.38% to 0.57% (3.96 mV) at 34% more
+current, so a parent grid sized for release 1.4 must be checked again. State
+bank 2 stands in the south-west corner, about 28 um from the nearest VDD
+column. The drop was computed with ideal sources at the sites below, each a
+pad of 16 um over the pair of M9 straps of its column, 112 points on each
+rail. The points are listed in ``signoff/power_sources_w128.toml``, which the
+flow writes from the final DEF.
+
+=====  ========================  ====================================  ===================  =====
+Rail   Columns (x, um)           M9 straps, 1.6 um wide (x, um)        Rows (y, um)         Sites
+=====  ========================  ====================================  ===================  =====
+VDD    34.2, 74.2, 114.2, 154.2  31.2 and 37.2, 71.2 and 77.2,         6.8, 46.8, 86.8      12
+                                 111.2 and 117.2, 151.2 and 157.2
+VSS    14.2, 54.2, 94.2, 134.2   11.2 and 17.2, 51.2 and 57.2,         26.8, 66.8, 106.8    12
+                                 91.2 and 97.2, 131.2 and 137.2
+=====  ========================  ====================================  ===================  =====
+
+The straps run from y 2.2 to 111.5 um, so the pads of the rows at 6.8 and
+106.8 um reach past the straps' ends and feed them at four points of five.
+The parent's share holds only while the parent feeds these sites, and other
+feed points, or more macro power than assumed, need the drop measured again.
+
+20.4 Spares
+-----------
+
+The derivative carries spare islands and a grid of spare buffers placed by
+release 1.4's script with the same radii, mix, names and tie limit (section
+18.1), and its larger core holds 28 islands. The spare report of run r025 is
+listed below beside that of release 1.4's base.
+
+==============================================  ============  ============
+Figure                                          Release 1.6   Release 1.4
+==============================================  ============  ============
+islands                                         28            19
+spare buffers on the grid                       158           123
+spare cells                                     792           569
+spare area                                      71.09 um2     50.08 um2
+share of the standard-cell area                 1.71%         1.32%
+spare power                                     0.058 mW      0.039 mW
+farthest cell from an island (limit 25 um)      21.7 um       23.1 um
+farthest cell from a spare buffer (limit 8 um)  7.6 um        7.0 um
+tie cells, loads on each (limit 20)             214, 1 to 13  161, 1 to 13
+==============================================  ============  ============
+
+No spare is in use. ``build/w128/reports/spares.rpt`` lists the place of each
+island. A later metal-only change on this base is made as ECO 2's was
+(section 18.1), and its 56 spare flops are already clocked and on the scan
+chains.
+
+20.5 Scan chains
+----------------
+
+The chains are stitched by location after the first placement, with the 56
+spare flops among them, and the clock tree stage keeps their order. The scan
+ports stand on the north edge, each chain's two ports side by side in chain
+order from west to east, and the core clock's flops are cut into strips by x,
+as in release 1.0. The chains are listed below from
+``build/w128/flow/place/scan_chains.txt``, beside release 1.4's.
+
+=========  ==============  =========  ===========  ===============  =================
+Chains     Port bits       Clock      Flops        ``scan_out``     Release 1.4
+=========  ==============  =========  ===========  ===============  =================
+0 to 13    0 to 13         core_clk   272 each     true             258 each, true
+14         14              core_clk   270          true             253, inverted
+15         15              reg_clk    76           true             76, true
+=========  ==============  =========  ===========  ===============  =================
+
+The 4,154 flops are every flop of the block, the 4,098 registers of the
+derivative's synthesis and the 56 spares. Every flop inverts (section 6), so
+every chain of even length returns its input true. ``scan_out[14]`` is
+therefore true where release 1.4's is inverted, and every chain is longer and
+ordered differently, so release 1.4's test patterns do not apply. The
+project's scan shift check passed through all 16 chains of the placed and
+final netlists (r025), and the longest chain loads in 2.72 us at 100 MHz.
+
+20.6 Views
+----------
+
+``make handoff-1.6`` builds the derivative's hand-off in
+``build/w128/flow/handoff`` and copies it to ``build/release-1.6/w128``,
+beside a ``MANIFEST.rst`` that points to it. The hand-off holds the views of
+section 13 with their own manifest, and the LEF and the six Liberty views are
+committed in ``views/release-1.6/w128``. Sign-off's ``rebuilt`` check holds
+the committed views equal to the views just built (r025). The LEF's block is
+168.372 x 113.670 um. The sign-off report carries no figures of the view
+check. The project's view check (``make check-views``, among the own checks
+of run r025) passes on every view of the r025 layout: no view is
+optimistic beyond 1 ps, and the largest pessimism is 3.2 ps in setup
+(``action_data[11]`` at SS aged) and 17.7 ps in hold (``hdr_data[32]`` at SS
+aged, 8.7 ps at FF). The views carry the conventions of section 13, so the
+parent applies its own cell delay derate and bounds ``rst_n`` and
+``reg_rst_n`` itself.
+
+The views mark four ``scan_out`` pins with ``same_signal`` (section 15.3).
+``scan_out[14]`` is indeed the complement of ``event_data[63]`` in every
+mode, since that flop ends chain 14. ``scan_out[1]``, ``scan_out[7]`` and
+``scan_out[11]``, marked equal to ``scan_out[13]``, can be equal only in the
+functional mode, where chains 1, 7 and 11 end on spare flops, whose D is tied
+low, and chain 13 on bit 3 of the tracker's second event word, which is 0 in
+every event word (the interface specification, section 6). In scan shift each
+chain carries its own data, so these three must be ignored.
+
+
+21. Release history
 ===================
 
 The ID register (address 0x00) tells the releases apart only as far as the
@@ -1549,7 +1878,7 @@ firmware that reads 03 in the second byte finds a window of 128 frames.
 
 The releases before 1.4 are described below as they were released, with the run records that hold their figures. Section numbers and file names in it are those of the release.
 
-20.1 Release 1.3, the low-power build at 850 MHz
+21.1 Release 1.3, the low-power build at 850 MHz
 ------------------------------------------------
 
 Release 1.3 is release 1.1's function, with its RTL and bench unchanged,
@@ -1664,7 +1993,7 @@ typical-only macro views and are estimates.
      - met
 
 
-20.2 Release 1.2.1, the 1.0 GHz grade
+21.2 Release 1.2.1, the 1.0 GHz grade
 -------------------------------------
 
 The 1.0 GHz grade is release 1.1's function with the core clock at 1.0 GHz,
@@ -1886,7 +2215,7 @@ Every other check of the grade passed. Release 1.2.1 closes those items with
 the grade's own case 8 (review finding G4).
 
 
-20.3 Release 1.1
+21.3 Release 1.1
 ----------------
 
 Release 1.1 is commit 0be0b6d (tag ``release-1.1``): release 1.0 with
@@ -2057,7 +2386,7 @@ the SRAMs rest on their typical-only timing views and are estimates.
      - met
 
 
-20.4 Release 1.0
+21.4 Release 1.0
 ----------------
 
 Release 1.0 is commit b3929d5 (tag ``release-1.0``). It is signed off:
@@ -2125,7 +2454,7 @@ on what the block level cannot see:
   it, from the RTL, and the case meets its conditions.
 
 
-20.5 Hand-off
+21.5 Hand-off
 -------------
 
 ``make handoff`` builds release 1.0's views for chip integration in

@@ -29,22 +29,32 @@ scan and test      ``scan_``,              north  east      both      scan shift
                    ``test_mode``
 =================  ======================  =====  ========  ========  =======================
 
-The column "Edge 1.5" gives the edges of release 1.5, the portrait
-derivative, whose outline is 1.5:1 north-south; releases 1.0 to 1.4 use the
-column "Edge".
+Releases 1.0 to 1.4 and release 1.6, the 128-frame window derivative, use
+the column "Edge". The column "Edge 1.5" gives the edges of release 1.5, the
+portrait derivative, whose outline is 1.5:1 north-south.
 
 ``clk`` runs at 850 MHz (1.176 ns), or at 1.0 GHz (1.000 ns) in the 1.0 GHz
 grade, and ``reg_clk`` at 100 MHz. The two are asynchronous. Both run at
 100 MHz in scan shift.
 
-This specification covers releases 1.1 to 1.5. Release 1.1 is release 1.0
+This specification covers releases 1.1 to 1.6. Release 1.1 is release 1.0
 with ECO 1, release 1.2 is release 1.1 at the 1.0 GHz grade, release 1.3 is
 release 1.1 built again for less area and power, release 1.4 is release 1.1
-with ECO 2 (CONTROL[1], duplicate events off), and release 1.5 is release 1.4
-on a portrait outline with its own ID. The differences are listed in the
-*Recovery engine specification*, sections 21 to 24. At the 1.0 GHz grade every figure given in cycles holds as it is, so
-the verdict latency of 8 cycles is 8.0 ns, and TICK_CYCLES resets to
-40,000,000. Times convert to cycles with the grade's core period.
+with ECO 2 (CONTROL[1], duplicate events off), release 1.5 is release 1.4 on a
+portrait outline with its own ID, and release 1.6 is release 1.4 with a window
+of 128 frames, on its own outline and with its own ID. The differences are
+listed in the *Recovery engine specification*, sections 21 to 25. At the
+1.0 GHz grade every figure given in cycles holds as it is, so the verdict
+latency of 8 cycles is 8.0 ns, and TICK_CYCLES resets to 40,000,000. Times
+convert to cycles with the grade's core period.
+
+In release 1.6 the window is 128 frames, so a frame whose SEQ_CNT lies 64 to
+127 (modulo 2\ :sup:`16`) above that of the first frame received of its
+sequence is still judged in the window (IN_ORDER, OUT_OF_ORDER or DUPLICATE),
+and a frame 128 to 0x7FFF above it, in a sequence not yet counted only, raises
+WINDOW_FALLBACK and is held with reason COUNT_ONLY, or delivered IN_ORDER if it
+lies exactly 128 above and the 128 frames before it were all received, where
+the other releases fall back from 64 above.
 
 
 2. Ports

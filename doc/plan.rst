@@ -1760,7 +1760,7 @@ width, 1.5 x 109.350 = 164.03 um, in sites of 0.054 um     3,038 sites,
 core                                                       17,939.1 um2,
                                                            aspect 1.5002
 die, with margins of 2.16 um                               168.372 x 113.670 um,
-                                                           19,138.9 um2
+                                                           19,138.8 um2
 =========================================================  =====================
 
 The next steps, 397 and 413 rows, would give about 54.5% and 50.4%. The
@@ -1785,8 +1785,10 @@ macro rows      six bank macros a row, each facing another across one of three c
                 um long from the core's west edge, and every channel opens into the centre band
 centre band     42.0 um between the rows, holding intake and decode at its west end beside the
                 header and command pins, the S3 merge, the S4 loops of both lanes, the qualifier
-                table, the register port logic and crossings at the west end above the south row,
-                and the action builder and verdict output at the east end
+                table, the register port logic and crossings at the west end above the south row
+                (placement puts most of the register domain's 76 flops in the south row's west
+                channel, behind the ``reg_`` pins), and the action builder and verdict output at
+                the east end
 north-east      41.3 um between the north row and the event queue (R0, pins west), which stands
                 flush with the north and east edges
 south-east      the action queue (R0, pins west) flush with the south and east edges, 16.3 um
@@ -1877,8 +1879,8 @@ drop read 1.90% (run r024). The sites are listed below.
 =====  ==========================  ========================  =====
 Rail   Columns (x, um)             Rows (y, um)              Sites
 =====  ==========================  ========================  =====
-VDD    34.2, 74.2, 114.2, 154.2    8.8, 48.8, 88.8           12
-VSS    14.2, 54.2, 94.2, 134.2     24.8, 64.8, 104.8         12
+VDD    34.2, 74.2, 114.2, 154.2    6.8, 46.8, 86.8           12
+VSS    14.2, 54.2, 94.2, 134.2     26.8, 66.8, 106.8         12
 =====  ==========================  ========================  =====
 
 25.9 Clock and scan
@@ -1905,6 +1907,7 @@ ps, the routed layout with 63.2 ps (run r025), and the loop and the S4
 verdict kept more than release 1.4's. It changed the bump columns (run r024)
 and gave a port back its buffer (run r025). The derivative's RTL is therefore frozen at commit
 b97a8da, its RTL patch, and with it the outline: a core of 164.052 x 109.350
-um (3,038 sites by 405 rows) in a die of 168.372 x 113.670 um (19,138.9 um2).
-A later change to the RTL or its tests is made as an ECO. The die area is to
-join the derivative's locked limits, as a goal on ``die_area_um2``.
+um (3,038 sites by 405 rows) in a die of 168.372 x 113.670 um (19,138.8 um2).
+A later change to the RTL or its tests is made as an ECO. The die area has
+joined the derivative's locked limits as a goal on ``die_area_um2``, held
+within 19,136 to 19,142 um2.
