@@ -533,3 +533,40 @@ edge at which ``reg_ack`` is high takes the new value, and no header whose
 cycle 5 starts before the ``reg_clk`` edge at which the request is first seen
 does. A header in between may take either value. Only whether its
 DUPLICATE_FRAME is raised depends on it.
+
+9.9 Scan commit and command on one exchange
+-------------------------------------------
+
+Commands and scans share one lane, which issues at most one op per cycle, so
+a scan that commits an abort (section 9.6) and an OPEN, CLOSE or ABORT of the
+same exchange take effect in the order of their issue cycles. The scan of a
+commit at cycle K issues in cycle K + 1, and the command issues in cycle t of
+section 4. The two never issue in the same cycle. When both could issue, the
+command issues and the scan follows in a later cycle. The commit therefore
+comes first when K is at most t - 2, and the command comes first when K is at
+least t. The cycle of a scan is not visible at the ports, so a command
+accepted while an abort of its exchange is due, or while a gap of the exchange
+is past E_D_TOV, can see either order. The outcomes are listed below.
+
+=============  ==============================================  ==============================================
+Command        Commit first (K at most t - 2)                  Command first (K at least t)
+=============  ==============================================  ==============================================
+OPEN           ABTS and ABORT_COMMITTED are sent. Headers      The word is replaced and the abort is
+               taken after K get DROP ABORTED until the        discarded. No ABTS or ABORT_COMMITTED is
+               qualifier entry is freed, and the exchange is   sent, and headers taken from cycle t on are
+               then tracked afresh (section 9.6).              tracked afresh.
+CLOSE          ABTS and ABORT_COMMITTED are sent. Headers      The word is cleared and the abort is
+(matching)     taken after K get DROP ABORTED until the        discarded. No ABTS or ABORT_COMMITTED is
+               entry is freed, and DELIVER NOT_TRACKED after.  sent, and headers taken from cycle t on get
+                                                               DELIVER NOT_TRACKED.
+ABORT          No effect, because recovery is no longer NONE.  The abort is due, and the scan that follows
+                                                               commits it. Only K differs from the other
+                                                               order.
+=============  ==============================================  ==============================================
+
+A CLOSE or ABORT that does not match the exchange changes nothing, so the
+abort is committed by the scan in either order. A command with opcode 0 needs
+no bank and never meets a scan. A scan that raises EXCHANGE_IDLE meets a
+command in the same way, and if it comes first the event carries the word
+that the command then replaces. Firmware can tell the two orders apart only
+by the ABTS and ABORT_COMMITTED of the exchange, or by their absence.
