@@ -21,9 +21,26 @@ CI_CHECKS      = lock,design,bench,coverage,mutants
 # patched copies, and their flows through placement with their early
 # sign-off and placed checks, and the w128 derivative's split window proof
 # with its self-test.
-ci: ci-function ci-eco1-function ci-grade-function ci-lp-function ci-spare-function ci-eco2-function \
-    ci-portrait-function ci-w128-function place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp \
-    ci-spare ci-portrait ci-w128
+#
+# The patched copies are made first. The function checks read only those, and
+# the layout work writes only its own build folders, so the two run side by
+# side, each in order, and CI keeps within its time. Each log is printed whole
+# once both have ended.
+CI_SOURCES  = eco1-sources grade-sources eco2-sources portrait-sources w128-sources
+CI_FUNCTION = ci-function ci-eco1-function ci-grade-function ci-lp-function ci-spare-function \
+              ci-eco2-function ci-portrait-function ci-w128-function
+CI_LAYOUT   = place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp ci-spare ci-portrait \
+              ci-w128
+
+ci:
+	$(MAKE) $(CI_SOURCES)
+	@mkdir -p build/ci
+	@$(MAKE) -j1 $(CI_FUNCTION) > build/ci/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) -j1 $(CI_LAYOUT) > build/ci/layout.log 2>&1; layout_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	cat build/ci/function.log build/ci/layout.log; \
+	echo "ci: function checks exit $$function_status, layout exit $$layout_status"; \
+	test $$function_status -eq 0 -a $$layout_status -eq 0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
