@@ -1541,7 +1541,9 @@ Its RTL is frozen at commit b97a8da, and with it the outline. The
 holds its port list to release 1.4's final netlist. The figures below are
 from run r025, the derivative's sign-off on commit c5c6581, which gave
 ``SIGNOFF PASS`` with 30 checks passed, and the project's own checks passed
-on the same layout. Figures given as from the r025 layout were measured
+on the same layout. The release run r026 on commit 65ea2c8 rebuilt the same
+final DEF from a clean checkout and passed under the release bars, with 31
+checks passed and the die-area goal met. Figures given as from the r025 layout were measured
 afresh on the final layout of run r025, whose final DEF has an md5 beginning
 a56c50e8, and on the hand-off netlist and SPEF built from it.
 

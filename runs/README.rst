@@ -26,7 +26,9 @@ and its sign-off with the bump columns that r020 showed it needed. Run r022
 is the release run of release 1.5, with every earlier release again. Runs
 r023 to r025 are of the 128-frame window derivative (release 1.6): its trial
 synthesis and floorplans, its first full pass with the sign-off that moved its
-bump columns, and the sign-off of the pass at its RTL freeze.
+bump columns, and the sign-off of the pass at its RTL freeze. Run r026 is the
+release run of release 1.6, with every earlier release again; its figures
+are the derivative's.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -56,4 +58,5 @@ r022   e7b4507     release    +52.4        0         +14.7 (FF)       0         
 r023   a76fc8d     place      +33.1        0         n/a              0         n/a    n/a          r023_w128_trial.rst
 r024   909cf86     signoff    +80.6        0         +14.1 (FF)       0         0      4,165        r024_w128_first_pass.rst
 r025   c5c6581     signoff    +63.2        0         +14.4 (FF)       0         0      4,152        r025_w128_signoff.rst
+r026   65ea2c8     release    +63.2        0         +14.4 (FF)       0         0      4,152        r026_release_1_6.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
