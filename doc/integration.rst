@@ -217,9 +217,11 @@ edge 4 on                          every header taken gets its verdict
 sweep of 128 cycles after release  the state banks are cleared, headers get DELIVER NOT_TRACKED (or
                                    DROP CRC_ERROR), ``cmd_ready`` stays low, and core register
                                    accesses wait without acknowledge
-end of the sweep                   ``cmd_ready`` rises, and a command can be accepted at the first
-                                   edge with ``cmd_ready`` high. A waiting core register access is
-                                   performed, and STATUS[0] falls a few ``reg_clk`` cycles later.
+end of the sweep                   ``cmd_ready`` rises after edge 131 (edge 129 with ``test_mode``
+                                   high), and a command can be accepted at the first edge with
+                                   ``cmd_ready`` high. A waiting core register access is performed,
+                                   and STATUS[0] falls within four ``reg_clk`` cycles after
+                                   ``cmd_ready`` rises.
 =================================  =================================================================
 
 Because a verdict follows its header by 8 cycles and none leaves after

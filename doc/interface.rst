@@ -179,16 +179,17 @@ follows, and while an accepted command waits for its bank. It is not lowered
 by full action or event queues. A command accepted in cycle a issues in the
 first cycle t from a + 1 on that the bank rule admits. The rule holds it off
 in cycle t when a header into the same bank was taken in cycle t - 2, or a
-header of the same exchange index was taken in cycle t - 1 or t - 3. The
-command then takes effect for the headers of its exchange taken from cycle t
-on, and not for those taken up to cycle t - 4. No header of the exchange is
-taken in cycles t - 3 to t - 1. The wait is bounded by the length of the burst
-of headers into the bank plus three cycles, where a burst is a run of headers
-that holds the command off in every cycle from its first to its last.
+header of the same exchange index was taken in cycle t - 1 or t - 3.
+``cmd_ready`` is low from cycle a + 1 to cycle t and high again in cycle
+t + 1. The command then takes effect for the headers of its exchange taken
+from cycle t on, and not for those taken up to cycle t - 4. No header of the
+exchange is taken in cycles t - 3 to t - 1. The wait is bounded by the length
+of the burst of headers into the bank plus three cycles, where a burst is a
+run of headers that holds the command off in every cycle from its first to its
+last.
 
-A command with opcode 0 (no operation) needs no bank. It leaves the command
-buffer in cycle a + 1, so ``cmd_ready`` returns in that cycle whatever the
-headers do.
+A command with opcode 0 (no operation) needs no bank, so ``cmd_ready`` stays
+high in cycle a + 1 whatever the headers do.
 
 
 5. Actions
@@ -322,7 +323,7 @@ Addr   Name              Domain  Access  Reset         Meaning
 0x10   CONTROL           core    RW      0x00000001    [0] scanner enable, [1] duplicate events
                                                        off (release 1.4)
 0x11   TICK_CYCLES       core    RW      34,013,606    [26:0] core cycles per tick, values below
-                                         (1.0 GHz:     1,024 act as 1,024
+                                         (1.0 GHz:     1,024 act as 1,024 and read back as written
                                          40,000,000)
 0x12   E_D_TOV           core    RW      50            [7:0] ticks
 0x13   R_A_TOV           core    RW      250           [7:0] ticks
@@ -367,8 +368,10 @@ and ``event_valid`` are low, headers are ignored, and queued actions and events
 are discarded. After ``rst_n`` rises, headers taken at edge 4 or later get
 verdicts, while those at edges 2 and 3 may or may not. The state banks are
 then swept for 128 cycles, in which headers get DELIVER NOT_TRACKED (or DROP
-CRC_ERROR), and ``cmd_ready`` rises when the sweep ends. STATUS[0] falls a few
-``reg_clk`` cycles later.
+CRC_ERROR), and ``cmd_ready`` rises after edge 131 (edge 129 with
+``test_mode`` high), when the sweep ends. STATUS[0] rises within four
+``reg_clk`` cycles after the reset takes effect and falls within four
+``reg_clk`` cycles after ``cmd_ready`` rises.
 
 After ``reg_rst_n`` falls, a request may or may not be acknowledged up to
 edge 3, and after edge 3 ``reg_ack`` stays low until the reset ends. After
@@ -427,6 +430,10 @@ A full queue never loses an action and never stops headers or commands.
   then lost and counted, and the scanner and the qualifier expiry stop until an
   entry can be reserved. Verdicts are unaffected.
 
+The action queue holds 64 actions, counting the one on the action port. With
+``event_ready`` low, the block accepts 132 to 134 events, counting the one on
+the event port, before the first header-lane event is lost.
+
 9.5 Register access and resets
 ------------------------------
 
@@ -440,10 +447,11 @@ or sweep
 core address during a core reset or sweep        not acknowledged until the sweep ends, then
                                                  performed. A write changes the freshly reset
                                                  register, and a read returns the value after reset.
-core access in flight when the core reset        acknowledged before the reset takes effect, with
-asserts                                          undefined read data and a write undone by the
-                                                 reset, or else performed after the sweep as if
-                                                 issued then
+core access in flight when the core reset        performed in the core before the reset takes
+asserts                                          effect and acknowledged within four ``reg_clk``
+                                                 cycles after it, with undefined read data and a
+                                                 write undone by the reset, or else performed
+                                                 after the sweep as if issued then
 core address in the first cycle after the        answered normally within the bound of section 7.1
 sweep ends (``cmd_ready`` high, STATUS[0] 0)
 any request during a register-domain reset       not acknowledged while the reset lasts

@@ -166,8 +166,9 @@ A header is classed by its R_CTL as shown below.
 ===============  ===============================================================
 Class            R_CTL
 ===============  ===============================================================
-BA_ACC           0x84
-ELS reply        0x23 (LS_ACC or LS_RJT, which the header does not tell apart)
+BA_ACC           0x84, control where rule 3 does not apply
+ELS reply        0x23 (LS_ACC or LS_RJT, which the header does not tell apart),
+                 data-like where rule 2 does not apply
 Data-like        R_CTL[7:4] = 0x0 (device data) or 0x2 (extended link data)
 Control          any other value (other basic link services 0x8x, link
                  control 0xCx and the rest)
