@@ -67,12 +67,14 @@ if {[llength $hold_buffers]} { unset_dont_use $hold_buffers }
 repair_timing -hold -hold_margin $hold_margin
 if {[llength $hold_buffers]} { set_dont_use $hold_buffers }
 detailed_placement
-# The low-power build's sizes sit closer to the slew limit, which the timing
-# repair can cross; a last pass of limit repair takes that back.
-if {$low_power} {
-    estimate_parasitics -placement
+# The timing repair can push a pin over its slew limit, as the low-power
+# build's sizes always do; a last pass of limit repair takes that back.
+estimate_parasitics -placement
+if {$low_power || [limit_violations $stage/limits_repaired.rpt]} {
     repair_limits
     detailed_placement
+} else {
+    read_modes
 }
 check_placement -verbose
 
