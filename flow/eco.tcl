@@ -41,12 +41,69 @@ proc misses {slacks limits} {
     return $found
 }
 
+# The timer gives a constant net no slew, so an inverter of the smallest
+# drive behind a tie cell escapes every repair, while sign-off holds its output
+# to the slew limit. Into a macro input of 5 fF, about ten cell inputs, INVx1
+# reached 118 ps at SS. Each such inverter is replaced by a tie cell of the
+# other value in its place.
+proc weak_tie_inverters {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        if {![regexp {^INV(x1|xp\d+)_} [[$inst getMaster] getName]]} continue
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        set macro_load 0
+        foreach iterm [$output getITerms] { if {[[$iterm getInst] isBlock]} { set macro_load 1 } }
+        if {!$macro_load} continue
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+proc replace_tie_inverter {inst} {
+    set block  [ord::get_db_block]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set tie [$iterm getInst] } }
+    set old_master [[$tie getMaster] getName]
+    if {[string match TIELO* $old_master]} {
+        set master [string map {TIELO TIEHI} $old_master]
+        set pin H
+    } else {
+        set master [string map {TIEHI TIELO} $old_master]
+        set pin L
+    }
+    set location [$inst getLocation]
+    set orient   [$inst getOrient]
+    set name     [$inst getName]
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_tie]
+    $new setOrient $orient
+    $new setLocation {*}$location
+    $new setPlacementStatus PLACED
+    [$new findITerm $pin] connect $output
+    if {[llength [$input getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $input
+    } elseif {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+    return $new
+}
+
 time_extracted $stage/before.spef
 set before        [scene_slacks]
 set limits_before [limit_violations $stage/limits_before.rpt]
 read_modes
 foreach {scene mode corner} $timing_scenes { read_spef -corner $scene $stage/before.spef }
 set found [misses $before $limits_before]
+set tie_inverters [weak_tie_inverters]
+if {[llength $tie_inverters]} { lappend found "[llength $tie_inverters] inverters of the smallest drive from tie cells to macros" }
 
 #------------------------------------------------------------------------------
 # Repair
@@ -66,6 +123,9 @@ if {![llength $found]} {
     foreach miss $found { puts "eco: repairs $miss" }
 
     global_route -start_incremental
+    set tie_cells {}
+    foreach inst $tie_inverters { lappend tie_cells [replace_tie_inverter $inst] }
+    global_connect
     if {$limits_before} {
         repair_limits
         foreach {scene mode corner} $timing_scenes { read_spef -corner $scene $stage/before.spef }
