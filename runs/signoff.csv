@@ -63,6 +63,22 @@ recovery_engine_eco2,setup_slack_ns,0.068281
 recovery_engine_eco2,synth_cells,15261
 recovery_engine_eco2,timed_endpoints,37028
 recovery_engine_eco2,wire_length_um,223349
+recovery_engine_eco3,bench_cycles,21905
+recovery_engine_eco3,bench_headers_per_cycle,1
+recovery_engine_eco3,bench_verdict_latency_cycles,8
+recovery_engine_eco3,cell_area_um2,3785.99
+recovery_engine_eco3,core_area_um2,15216.5
+recovery_engine_eco3,die_area_um2,16322.9
+recovery_engine_eco3,excepted_endpoints,5084
+recovery_engine_eco3,exceptions,16
+recovery_engine_eco3,hold_slack_ns,0.014834
+recovery_engine_eco3,max_delays_ns,1.176
+recovery_engine_eco3,period_ns,1.176
+recovery_engine_eco3,power_mw,35.2098
+recovery_engine_eco3,setup_slack_ns,0.070414
+recovery_engine_eco3,synth_cells,15285
+recovery_engine_eco3,timed_endpoints,37030
+recovery_engine_eco3,wire_length_um,223420
 recovery_engine_lp,bench_cycles,21905
 recovery_engine_lp,bench_headers_per_cycle,1
 recovery_engine_lp,bench_verdict_latency_cycles,8
@@ -82,19 +98,19 @@ recovery_engine_lp,wire_length_um,230562
 recovery_engine_portrait,bench_cycles,21905
 recovery_engine_portrait,bench_headers_per_cycle,1
 recovery_engine_portrait,bench_verdict_latency_cycles,8
-recovery_engine_portrait,cell_area_um2,3747.8
+recovery_engine_portrait,cell_area_um2,3730.72
 recovery_engine_portrait,core_area_um2,15219.2
 recovery_engine_portrait,die_area_um2,16325.9
 recovery_engine_portrait,excepted_endpoints,5080
 recovery_engine_portrait,exceptions,16
-recovery_engine_portrait,hold_slack_ns,0.014675
+recovery_engine_portrait,hold_slack_ns,0.013862
 recovery_engine_portrait,max_delays_ns,1.176
 recovery_engine_portrait,period_ns,1.176
-recovery_engine_portrait,power_mw,35.2231
-recovery_engine_portrait,setup_slack_ns,0.052445
-recovery_engine_portrait,synth_cells,15226
+recovery_engine_portrait,power_mw,35.2282
+recovery_engine_portrait,setup_slack_ns,0.055423
+recovery_engine_portrait,synth_cells,15222
 recovery_engine_portrait,timed_endpoints,37032
-recovery_engine_portrait,wire_length_um,210823
+recovery_engine_portrait,wire_length_um,209551
 recovery_engine_spare,bench_cycles,21905
 recovery_engine_spare,bench_headers_per_cycle,1
 recovery_engine_spare,bench_verdict_latency_cycles,8
@@ -114,16 +130,16 @@ recovery_engine_spare,wire_length_um,222426
 recovery_engine_w128,bench_cycles,21905
 recovery_engine_w128,bench_headers_per_cycle,1
 recovery_engine_w128,bench_verdict_latency_cycles,8
-recovery_engine_w128,cell_area_um2,4151.83
+recovery_engine_w128,cell_area_um2,4142.37
 recovery_engine_w128,core_area_um2,17939.1
 recovery_engine_w128,die_area_um2,19138.8
 recovery_engine_w128,excepted_endpoints,5080
 recovery_engine_w128,exceptions,16
-recovery_engine_w128,hold_slack_ns,0.014394
+recovery_engine_w128,hold_slack_ns,0.01383
 recovery_engine_w128,max_delays_ns,1.176
 recovery_engine_w128,period_ns,1.176
-recovery_engine_w128,power_mw,47.3181
-recovery_engine_w128,setup_slack_ns,0.063197
-recovery_engine_w128,synth_cells,16643
+recovery_engine_w128,power_mw,47.2896
+recovery_engine_w128,setup_slack_ns,0.046199
+recovery_engine_w128,synth_cells,16602
 recovery_engine_w128,timed_endpoints,39968
-recovery_engine_w128,wire_length_um,263905
+recovery_engine_w128,wire_length_um,264738
