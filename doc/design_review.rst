@@ -507,3 +507,29 @@ low-half read pin about 91 um from the merge; and the farthest clock sink
 about 140 um from the band's centre. ``clk`` on the south edge behind a full
 macro row would have left its first buffer at least 35.6 um away, the case of
 R11, so it enters at a channel's mouth.
+
+
+8. The event staging, after release 1.6
+=======================================
+
+The fix of R4 let the second lane reserve staging entries while at most two
+were claimed. A case of events of both lanes with the event port ready in
+every cycle, worked through the released RTL after release 1.6, showed that
+this loses header-lane events with the event queue empty (specification,
+section 26). The mend is in releases 1.4.1, 1.5.1 and 1.6.1. The runs and
+checks named are those of ``signoff/recovery_engine_eco3.toml``,
+``signoff/recovery_engine_portrait.toml`` and
+``signoff/recovery_engine_w128.toml``.
+
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
++======+==============================================+==========+==========================================+================================+
+| Q1   | A cycle begins with an empty staging and two | serious  | The second lane reserves only while at   | the bench's queues run (30     |
+|      | reservations. A second-lane push, a          |          | most one entry is claimed, so at most    | entries expiring in one tick,  |
+|      | header-lane push and a new reservation leave |          | three are claimed while the event queue  | idle scans and duplicates in   |
+|      | four entries claimed with none drained, and  |          | has room (specification, section 11.2);  | back-to-back pairs), seen      |
+|      | the next cycle's DUPLICATE_FRAME is lost and |          | ECO 3 in metal on release 1.4, and the   | failing on the RTL of releases |
+|      | counted in EVENTS_LOST while the event queue |          | derivatives laid out again               | 1.4, 1.5 and 1.6 with 8        |
+|      | is empty. Any header-lane event can be the   |          |                                          | events lost                    |
+|      | one lost, BA_ACC_RECEIVED among them         |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -305,19 +305,10 @@ The registers are listed below. Addresses are word addresses.
 =====  ================  ======  ======  ============  ===========================================
 Addr   Name              Domain  Access  Reset         Meaning
 =====  ================  ======  ======  ============  ===========================================
-0x00   ID                reg     RO      0x52450101    block identifier and version, [15:8] base
-                                         (releases     (01 landscape engine, 02 portrait
-                                         1.0 to 1.3    derivative, 03 128-frame window
-                                         and the       derivative), [7:0] metal revision of
-                                         spare base:   that base
-                                         0x52450100;
-                                         portrait
-                                         derivative:
-                                         0x52450200;
-                                         128-frame
-                                         window
-                                         derivative:
-                                         0x52450300)
+0x00   ID                reg     RO      by release    block identifier and version, [15:8] base
+                                                       (01 landscape engine, 02 portrait
+                                                       derivative, 03 128-frame window
+                                                       derivative), [7:0] revision of that base
 0x01   STATUS            reg     RO      from core     [0] core not ready (in reset or sweeping),
                                                        synchronized to reg_clk
 0x10   CONTROL           core    RW      0x00000001    [0] scanner enable, [1] duplicate events
@@ -340,6 +331,21 @@ Addr   Name              Domain  Access  Reset         Meaning
 0x26   EVENTS            core    RO      0             events accepted into the event staging
 0x27   EVENTS_LOST       core    RO      0             header-lane events lost, saturating
 =====  ================  ======  ======  ============  ===========================================
+
+The ID of each release is listed below. A metal-only change of a base, or a
+layout of a derivative built again with a fix, raises the low byte.
+
+==========  ==================================================================
+ID          Releases
+==========  ==================================================================
+0x52450100  1.0 to 1.3, and the spare-cell base of release 1.4
+0x52450101  1.4 (ECO 2)
+0x52450102  1.4.1 (ECO 3)
+0x52450200  1.5, the portrait derivative
+0x52450201  1.5.1, the portrait derivative built again
+0x52450300  1.6, the 128-frame window derivative
+0x52450301  1.6.1, the 128-frame window derivative built again
+==========  ==================================================================
 
 The counters are 32 bits wide and wrap, except EVENTS_LOST, which saturates.
 EVENTS plus EVENTS_LOST counts every event raised. The core registers reset
@@ -432,7 +438,10 @@ A full queue never loses an action and never stops headers or commands.
 
 The action queue holds 64 actions, counting the one on the action port. With
 ``event_ready`` low, the block accepts 132 to 134 events, counting the one on
-the event port, before the first header-lane event is lost.
+the event port, before the first header-lane event is lost. While the event
+queue has room, no header-lane event is lost. Releases 1.0 to 1.6 can lose a
+header-lane event with the event queue empty, when events of both lanes meet
+(specification, section 26).
 
 9.5 Register access and resets
 ------------------------------
@@ -505,10 +514,11 @@ completes its S4 before the free, so an LS_ACC or BA_ACC then advances the
 entry, while for one taken in the last cycle before the tick or in its first
 cycle the free wins as described above. The free is one cycle
 later when another entry's QSEND or QEXPIRE issued in the first cycle of that
-tick, or when a command issues in the second. It is two cycles later for each
-lower-numbered entry that expires with it, and it waits as long as the event
-staging has no entry to reserve (section 9.4). With none of these, two entries
-are freed at the same distance from the start of their ticks.
+tick, or when a command issues in the second. It is at least two cycles later
+for each lower-numbered entry that expires with it, and it waits while more
+than one entry of the event staging is occupied or reserved (section 9.4).
+With none of these, two entries are freed at the same distance from the start
+of their ticks.
 
 When the free falls at the end of the reply's S3 cycle, the entry is already
 free in the reply's S4 cycle, and a SCAN whose S4 is that cycle can commit

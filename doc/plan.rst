@@ -367,7 +367,8 @@ The scanner visits the exchanges in the order row 0 bank 0, row 0 bank 1, row
 next target, the scanner waits for it and skips nothing. A sweep of the 512
 exchanges takes at least 2,048 cycles (2.41 us). It takes longer while
 headers, commands or qualifier ops hold it off, and it stops while the action
-queue or the event staging has no room or ``CONTROL[0]`` is 0.
+queue has no room, more than one entry of the event staging is occupied or
+reserved (section 11.2), or ``CONTROL[0]`` is 0.
 
 A SCAN op acts on the merged state word as follows.
 
@@ -469,10 +470,11 @@ had reached QUALIFIED and 0 otherwise. QEXPIRE of an expired entry issues
 in the second cycle of the tick in which it expires and frees the entry at the
 end of the fourth. It issues later when a command takes the second lane, when
 a QSEND or QEXPIRE issued in the cycle before, when a lower-numbered entry is
-also expired, or when the event staging has no entry to reserve. Expired
-entries are freed in order of entry number, two cycles apart. A BA_RJT does not move an entry, so an
-entry whose ABTS was rejected is freed in ABTS_SENT with outcome 0. A CLOSE of
-the exchange does not free its entry.
+also expired, or while more than one entry of the event staging is occupied or
+reserved. Expired entries are freed in order of entry number, at least two
+cycles apart. A BA_RJT does not move an entry, so an entry whose ABTS was
+rejected is freed in ABTS_SENT with outcome 0. A CLOSE of the exchange does
+not free its entry.
 If a header's advance and a QEXPIRE free meet on one entry in one cycle, the
 free wins.
 
@@ -582,9 +584,14 @@ Events pass a four-entry staging FIFO that accepts up to two events per cycle,
 one from each lane, and then the 128-entry event queue with an output register.
 A second-lane op that may push reserves its action slot and its staging entry
 when it issues. The push uses the reservation, so a second-lane event or action
-is not lost. Header-lane events take only free staging entries that are not
-reserved. When none is free the event is lost and counted in EVENTS_LOST, which
-saturates.
+is not lost. An op that reserves a staging entry issues only while at most one
+entry is occupied or reserved at the start of the cycle, so at most two are
+reserved. Header-lane events take only staging entries that are neither
+occupied nor reserved at the start of the cycle. When none is free the event is
+lost and counted in EVENTS_LOST, which saturates. The staging drains one entry
+a cycle while the event queue has room, so at most three entries are then
+occupied or reserved at the start of a cycle, and no header-lane event is
+lost until the event queue has filled.
 
 11.3 Full queues
 ----------------
@@ -598,17 +605,17 @@ Condition                Effect
 =======================  ================================================================
 action queue full        SCAN and QSEND do not issue. Aborts stay due in the state word
                          and REC_DUE entries wait. Headers and commands go on.
-event staging has no     SCAN and QEXPIRE do not issue. Expired entries stay valid,
-entry to reserve         which is safe, since they are only held longer.
+more than one staging    SCAN and QEXPIRE do not issue. Expired entries stay valid,
+entry claimed            which is safe, since they are only held longer.
 no free unreserved       a header-lane event is lost and EVENTS_LOST counts it. The
 staging entry            verdict is unaffected.
 =======================  ================================================================
 
 The event staging fills when the event queue is full and ``event_ready`` stays
-low, so a stalled firmware reader first loses header-lane events and then
-stops the scanner. A remote port that sends a sequence again, or a fabric that
-duplicates frames, raises up to one DUPLICATE_FRAME a cycle and can fill the
-staging on its own. Firmware then sets CONTROL[1] (duplicate events off), and
+low, so a stalled firmware reader stops the scanner and the qualifier expiry,
+and then loses header-lane events. A remote port that sends a sequence again,
+or a fabric that duplicates frames, raises up to one DUPLICATE_FRAME a cycle
+and can fill the staging on its own. Firmware then sets CONTROL[1] (duplicate events off), and
 a header judged DROP DUPLICATE raises no event, takes no staging entry and is
 counted in neither EVENTS nor EVENTS_LOST. Its verdict, its reason and the
 DROPPED count do not change. The bit is read in S5 on register outputs (section
@@ -1478,9 +1485,10 @@ die area               16,320 to 16,326 um2                  16,323 to 16,329 um
 =====================  ====================================  ====================================
 
 Two bases of one function must be told apart, because a metal fix on either
-raises only the low byte of the ID. The derivative's ID reads 0x52450200: bits
-15 to 8 tell the portrait derivative (02) from the landscape engine (01), and
-bits 7 to 0 count the metal revisions of its own base. This is the
+raises only the low byte of the ID. The derivative's ID read 0x52450200 in
+release 1.5 and reads 0x52450201 in release 1.5.1 (section 26): bits 15 to 8
+tell the portrait derivative (02) from the landscape engine (01), and bits 7
+to 0 count the revisions of its own base. This is the
 derivative's only change of function. It is made as an RTL patch of the ID
 constant applied after ECO 2's to a copy, and the bench patch applied after
 ECO 2's sets the same value in the model, the release probe of test=reg_reset
@@ -1651,9 +1659,10 @@ count-only tracking and raises WINDOW_FALLBACK, delivered IN_ORDER only if its
 offset is exactly 128 and all 128 bits are set. The one-cycle loop stays one
 cycle and the verdict latency stays 8 cycles.
 
-The ID reads 0x52450300. Bits 15 to 8 tell this derivative (03) from the
-landscape engine (01) and the portrait derivative (02), and bits 7 to 0 count
-the metal revisions of its own base. The bench patch, written from this
+The ID read 0x52450300 in release 1.6 and reads 0x52450301 in release 1.6.1
+(section 26). Bits 15 to 8 tell this derivative (03) from the landscape
+engine (01) and the portrait derivative (02), and bits 7 to 0 count the
+revisions of its own base. The bench patch, written from this
 section and section 6 by another author than the RTL patch, sets the window
 and the bitmap width of the model, the ID in the model and in the release
 probe of test=reg_reset, and every expectation of the bench that depends on
@@ -1909,6 +1918,67 @@ verdict kept more than release 1.4's. It changed the bump columns (run r024)
 and gave a port back its buffer (run r025). The derivative's RTL is therefore frozen at commit
 b97a8da, its RTL patch, and with it the outline: a core of 164.052 x 109.350
 um (3,038 sites by 405 rows) in a die of 168.372 x 113.670 um (19,138.8 um2).
-A later change to the RTL or its tests is made as an ECO. The die area has
-joined the derivative's locked limits as a goal on ``die_area_um2``, held
-within 19,136 to 19,142 um2.
+A later change to the RTL or its tests is a patch applied after the frozen
+ones, as the mend of section 26 is. The die area has joined the derivative's
+locked limits as a goal on ``die_area_um2``, held within 19,136 to 19,142 um2.
+
+
+26. Releases 1.4.1, 1.5.1 and 1.6.1, the event staging mended
+=============================================================
+
+Releases 1.0 to 1.6 let the second lane reserve a staging entry while at most
+two entries were occupied or reserved. Since the staging drains only an entry
+that it held at the start of the cycle, a cycle that begins with two
+reservations and no event can take a second-lane push, a header-lane push and
+a new reservation, and end with four entries claimed. The header-lane event
+of the next cycle is then lost and counted in EVENTS_LOST while the event
+queue is empty. Qualifier entries that expire in one tick, scans that raise
+events and duplicates in back-to-back pairs meet in this way with
+``event_ready`` high in every cycle. A lost BA_ACC_RECEIVED leaves firmware
+unable to close the aborted exchange until a link recovery.
+
+The second lane now reserves only while at most one entry is claimed (section
+11.2), and the releases below carry the mend. While events are raised, SCAN
+and QEXPIRE issue less often: with 30 entries expiring in one tick beside the
+sweep, the entries are freed 5 cycles apart instead of 2 to 3. The verdict
+latency, the header rate, the one-cycle loop and the command wait bound do not
+change.
+
+=======  ==============================  ==========  ===============================
+Release  Base                            ID          Change
+=======  ==============================  ==========  ===============================
+1.4.1    release 1.4's spare-cell base   0x52450102  ECO 3, metal and vias only
+1.5.1    portrait derivative             0x52450201  laid out again from synthesis
+1.6.1    128-frame window derivative     0x52450301  laid out again from synthesis
+=======  ==============================  ==========  ===============================
+
+Releases 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5 and 1.6 carry the fault and are no
+longer offered as signed off. Their RTL, patches and layouts stay as they
+were, so that ``make signoff`` still rebuilds them.
+
+26.1 ECO 3 on release 1.4
+-------------------------
+
+ECO 3 follows ECO 2 on the same base, on ECO 2's final database with fill, in
+metal and vias only. Its RTL patch changes the bound of the slot flag's next
+state, and a second patch raises the ID to 0x52450102. The flag's new next
+state is computed from the D nets of the staging count and the reservation
+count, which hold their next states with the reset applied (four gates,
+``eco/eco3/new_logic.sv``), on spares of the island nearest the flag's flop,
+with far taps through spare buffers. ECO 2 set the ID's bit 0 with one AO21,
+the next state of bit 0 ORed with that of bit 8 at a register-domain read,
+which is a read of the ID. ECO 3 moves that gate to bit 1, with bit 1's next
+state on its third input, and bit 0's flop goes back to its own next state.
+The configuration ``recovery_engine_eco3`` holds ECO 2's limits and a
+``[frozen]`` table against the base's final DEF, so no cell of the base is
+added, moved, resized or removed.
+
+26.2 Releases 1.5.1 and 1.6.1
+-----------------------------
+
+Each derivative applies the mend's RTL patch after its own, with its ID
+raised in the low byte, and is laid out again by the same stage scripts on its
+frozen outline, pins and floorplan. Its base layers change, so its views are
+new. Only release 1.4's base has a configuration for a metal-only change, so
+the derivatives are built again under their own configurations, which keep
+their locked limits and ``[frozen]`` port lists.
