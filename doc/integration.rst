@@ -22,7 +22,8 @@ release 1.1 (ECO 1) changes for integration. Section 16 gives the 1.0 GHz
 grade and section 17 the low-power build of release 1.3. Section 18 gives
 release 1.4 (ECO 2 on the spare-cell base), section 19 the portrait derivative
 of release 1.5, section 20 the 128-frame window derivative of release 1.6,
-and section 21 the release history. Release 1.0's release run r007
+section 21 releases 1.4.1, 1.5.1 and 1.6.1, which mend the event staging of
+every earlier release, and section 22 the release history. Release 1.0's release run r007
 built that commit from a clean checkout and gave SIGNOFF PASS with 30 checks
 passed, both in the whole run and at the release bars, and the project's own
 checks passed on the same layout. The RTL is frozen at commit 9033fae. The
@@ -1247,7 +1248,7 @@ It is a new base and not a drop-in for releases 1.0 to 1.4, because its
 outline, pins, floorplan, power grid, clock tree and scan chains are its own.
 Its function, registers, port list, firmware rules, resets, clocks, port
 budgets and verdict latency are release 1.4's, CONTROL[1] included, but for
-the ID, which reads 0x52450200 (section 21). The ``[frozen]`` table of its
+the ID, which reads 0x52450200 (section 22). The ``[frozen]`` table of its
 sign-off, ``signoff/recovery_engine_portrait.toml``, holds its port list to
 release 1.4's final netlist. The figures below are from run r021, the
 derivative's sign-off, committed in f8ef17c, which gave ``SIGNOFF PASS`` with 30
@@ -1533,7 +1534,7 @@ holds two bitmap macros, bits 63 to 0 in one and bits 127 to 64 in the other,
 so the block carries fourteen macros. Its port list, pin edges, registers,
 firmware rules, resets, clocks, port budgets and verdict latency are release
 1.4's, CONTROL[1] included, but for the window and the ID, which reads
-0x52450300 (section 21). A frame of a sequence falls back to count-only
+0x52450300 (section 22). A frame of a sequence falls back to count-only
 tracking at offset 128 from the sequence's base instead of 64, as the
 interface specification, section 1, states. The derivative is a new base and
 not a drop-in for releases 1.0 to 1.5, because its outline is larger, and its
@@ -1853,13 +1854,172 @@ every event word (the interface specification, section 6). In scan shift each
 chain carries its own data, so these three must be ignored.
 
 
-21. Release history
+21. Releases 1.4.1, 1.5.1 and 1.6.1
+===================================
+
+Releases 1.0 to 1.6 can lose a header-lane event while the event queue is
+empty, when events of both lanes meet in the event staging (the
+specification, section 26). A lost BA_ACC_RECEIVED leaves firmware unable to
+close the aborted exchange until a link recovery (section 8). Releases 1.4.1,
+1.5.1 and 1.6.1 carry the mend: the second lane reserves a staging entry only
+while at most one is claimed, and a header-lane event is lost only once the
+event queue has filled (the interface specification, section 9.4). The firmware
+rules of section 8 do not change. SCAN and QEXPIRE wait while more than one
+staging entry is claimed, so several qualifier entries that expire in one
+tick are freed at least two cycles apart, 5 cycles apart beside a sweep that
+raises events, where release 1.4 freed them 2 to 3 cycles apart. Every window
+and deadline of the interface specification still holds. The ID register
+tells the releases apart (the interface specification, section 7.2):
+0x52450102 for release 1.4.1, 0x52450201 for release 1.5.1 and 0x52450301 for
+release 1.6.1.
+
+Each release drops into the slot of the release that it mends, with the same
+die, core, pins, pin order, power grid and bump sites. The three LEF views are
+equal byte for byte to those of releases 1.4, 1.5 and 1.6. Release 1.4.1 is
+ECO 3 in metal and vias on release 1.4's base (the specification, section
+26.1), so its cells, clock tree and scan chains are release 1.4's, and only
+its Liberty views differ, the most in the setup arc of ``reg_req``, up to
+11.5 ps less at SS.
+Releases 1.5.1 and 1.6.1 are laid out again from synthesis, so their netlists,
+placement, clock trees and the order of the flops on their scan chains are
+new. The figures below are from the sign-offs of runs r027, r028 and r029,
+each ``SIGNOFF PASS`` with 30 checks, and from the project's own checks and
+the flow's reports of the same layouts.
+
+21.1 Timing and clocks
+----------------------
+
+The worst slack of each mode is listed below in ps from sign-off, with setup
+at SS and hold at FF, and the clock figures from the project's clock check
+and from sign-off's mean arrival at the port registers.
+
+=========================================  ==============  ==============  ==============
+Figure                                     Release 1.4.1   Release 1.5.1   Release 1.6.1
+=========================================  ==============  ==============  ==============
+setup, func (aged)                         70.4            55.4            46.2
+setup, func_fresh                          115.3           101.7           96.4
+setup, shift and shift_fresh               238.3, 296.4    184.2, 245.5    278.6, 333.8
+hold at FF, aged and fresh                 14.8, 15.7      13.9, 16.3      13.8, 16.1
+core clock insertion at SS aged            156.2 to 213.5  155.0 to 214.5  165.0 to 224.1
+``reg_clk`` insertion at SS aged           55.6 to 75.6    63.4 to 85.1    57.4 to 80.9
+core clock mean arrival, SS / TT / FF      185.3 / 137.5   182.7 / 135.3   196.5 / 146.7
+                                           / 110.8         / 108.9         / 118.6
+``reg_clk`` mean arrival at SS             65.6            74.8            67.9
+clock trunks, M6 / M7 (um)                 324.9 / 364.5   493.4 / 551.2   447.3 / 410.8
+=========================================  ==============  ==============  ==============
+
+Release 1.4.1's worst setup path runs from ``action_ready`` to the action
+queue's count, as on the base. ECO 2's spare gates no longer lead to the event
+staging's slot flag, whose next state now comes from ECO 3's four gates with
+89.0 ps to spare in the flow. Release 1.5.1's worst setup path is the carry of
+the EVENTS counter and release 1.6.1's the qualifier expiry pick, both between
+registers. The parent delivers each clock earlier by the mean arrivals above,
+as section 3 describes.
+
+The slack of each port group is listed below in ps, from the flow's reports of
+the three layouts, with setup at SS and hold at FF under the aged derates, and
+with the ports left out that section 19.2 leaves out.
+
+==========================  ==========  ==========  ==========  ==========  ==========  ==========
+Port group                  1.4.1       1.4.1       1.5.1       1.5.1       1.6.1       1.6.1
+                            setup       hold        setup       hold        setup       hold
+==========================  ==========  ==========  ==========  ==========  ==========  ==========
+headers in                  297.7       15.7        268.5       15.0        285.5       15.0
+commands in                 287.6       16.3        150.9       15.6        208.8       15.4
+``cmd_ready`` out           418.5       64.5        411.0       68.7        413.3       66.6
+verdicts out                322.7       48.4        357.1       53.3        300.2       54.0
+actions out                 265.9       65.0        320.9       55.0        211.7       59.7
+``action_ready`` in         67.7        22.5        57.6        32.0        69.2        20.1
+events out                  315.4       51.1        401.1       53.7        300.0       54.1
+``event_ready`` in          70.7        28.6        58.6        29.1        49.6        20.8
+register port in            5,461.2     16.6        5,426.3     15.6        5,484.4     15.7
+register port out           5,750.6     47.2        5,761.8     45.8        5,752.7     44.7
+scan in                     361.9       19.2        331.3       16.6        425.7       19.3
+scan out                    355.1       58.0        272.9       63.5        427.2       55.7
+reset pins                  1,069.5     none        1,089.5     none        1,083.2     none
+==========================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Release 1.4.1's figures equal release 1.4's of section 18.2 but for the
+register port's inputs, whose worst path, from ``reg_addr[1]``, keeps 5,461.2
+ps against 5,449.8 ps.
+
+21.2 Power, current and IR-drop share
+-------------------------------------
+
+The power is listed below from sign-off's workload run at TT, with the macro,
+standard-cell and spare parts summed from its power of each instance, and the
+static drop of each rail with the parent's share of the 2% as in section 12.
+Every figure rests on the typical-only macro views and the assumed macro
+power, so each is an estimate.
+
+=========================================  ==============  ==============  ==============
+Figure                                     Release 1.4.1   Release 1.5.1   Release 1.6.1
+=========================================  ==============  ==============  ==============
+power at TT, workload                      35.21 mW        35.23 mW        47.29 mW
+macros, assumed power included             27.41 mW        27.42 mW        38.23 mW
+macros, from their typical-only Liberty    10.01 mW        10.02 mW        14.43 mW
+standard cells                             7.80 mW         7.81 mW         9.06 mW
+spare cells                                0.040 mW        0.039 mW        0.058 mW
+supply current at 0.70 V                   50.3 mA         50.3 mA         67.6 mA
+VDD drop, worst point                      0.62% (4.37     0.67% (4.69     1.43% (10.0
+                                           mV), bitmap     mV), state      mV), state
+                                           bank 2          bank 2          bank 2
+VSS drop, worst point                      0.62% (4.36     0.94% (6.60     0.73% (5.13
+                                           mV), event      mV), bitmap     mV), event
+                                           queue           bank 2          queue
+parent share, VDD / VSS                    1.38% / 1.38%   1.33% / 1.06%   0.57% / 1.27%
+=========================================  ==============  ==============  ==============
+
+Each release draws the current of the release that it mends within 0.1 mA, so
+the parent's grid needs no new check beyond those of sections 12, 19.3 and
+20.3.
+
+21.3 Spares, scan chains and views
+----------------------------------
+
+ECO 3 uses seven more spares of release 1.4's base (four gates and three
+buffers for taps) and moves one of ECO 2's gates, so 60 of its 569 spares are
+in use (the run record r027 lists them). The derivatives laid out again carry
+the spare islands and buffer grid of their releases, none in use: release
+1.5.1 has 567 spares in 19 islands, with the farthest cell 23.6 um from an
+island and 7.3 um from a spare buffer, and release 1.6.1 792 spares in 28
+islands, 21.7 um and 7.6 um.
+
+Release 1.4.1's scan chains are release 1.4's. Those of releases 1.5.1 and
+1.6.1 have the lengths and the ``scan_out`` polarity of releases 1.5 and 1.6
+(sections 19.5 and 20.5), but their flops stand in a new order, so the test
+patterns of releases 1.5 and 1.6 do not apply. The project's scan shift check
+passed through all 16 chains of each.
+
+``make handoff-1.4.1``, ``make handoff-1.5.1`` and ``make handoff-1.6.1``
+build the hand-offs in ``build/release-1.4.1``, ``build/release-1.5.1`` and
+``build/release-1.6.1``, and the LEF and Liberty views are committed in
+``views/release-1.4.1/eco3``, ``views/release-1.5.1/portrait`` and
+``views/release-1.6.1/w128``. Sign-off's ``rebuilt`` check holds them equal to
+the views just built. The project's view check passed on every view, with the
+largest pessimism in setup 6.0, 2.4 and 6.6 ps and in hold 14.9, 14.9 and 17.8
+ps, all at SS aged. The views mark some outputs with ``same_signal`` (section
+15.3). Release 1.4.1's mark is release 1.4's. In release 1.5.1,
+``scan_out[0]`` and ``scan_out[1]`` are marked as the complements of
+``action_data[121]`` and ``action_data[253]``, whose flops end chains 0 and 1,
+which holds in every mode; ``scan_out[7]`` and ``scan_out[8]`` are marked
+equal to ``scan_out[14]``, whose chains end on spare flops, and
+``scan_out[2]`` and ``scan_out[3]`` equal to ``scan_out[4]``, whose chains end
+on bits of the pending action word, and these hold only in the functional mode.
+In release 1.6.1, ``scan_out[14]`` is the complement of ``event_data[63]`` in
+every mode, and ``scan_out[0]`` is marked equal to ``scan_out[11]``, both
+chains ending on spare flops, which holds only in the functional mode. In
+scan shift each chain carries its own data, so the marks between scan outputs
+must be ignored.
+
+
+22. Release history
 ===================
 
 The ID register (address 0x00) tells the releases apart only as far as the
 table below shows. Its second byte tells the landscape engine (01), the
 portrait derivative (02) and the 128-frame window derivative (03) apart, and
-its low byte counts the metal revisions of each base.
+its low byte counts the revisions of each base.
 
 ==========  ===================================================================
 ID          Releases that read it
@@ -1867,8 +2027,11 @@ ID          Releases that read it
 0x52450100  1.0, 1.1 (ECO 1), 1.2 and 1.2.1 (the 1.0 GHz grade), 1.3 (the
             low-power build) and the spare-cell base of release 1.4
 0x52450101  1.4 (ECO 2)
+0x52450102  1.4.1 (ECO 3)
 0x52450200  1.5 (the portrait derivative)
+0x52450201  1.5.1 (the portrait derivative laid out again)
 0x52450300  1.6 (the 128-frame window derivative), from its first pass on
+0x52450301  1.6.1 (the 128-frame window derivative laid out again)
 ==========  ===================================================================
 
 Firmware therefore cannot tell release 1.0 from release 1.1, the grade, the
@@ -1878,11 +2041,13 @@ constant as it is. ECO 2 sets bit 0, and the derivative's patch, applied after
 ECO 2's, sets the ID to 0x52450200, so that a later metal revision of either
 base still reads differently from the other. The 128-frame window
 derivative's patch, also applied after ECO 2's, sets it to 0x52450300, and a
-firmware that reads 03 in the second byte finds a window of 128 frames.
+firmware that reads 03 in the second byte finds a window of 128 frames. Each
+release that mends the event staging raises the low byte of its base's ID, so
+that firmware can tell it from the release that carries the fault.
 
 The releases before 1.4 are described below as they were released, with the run records that hold their figures. Section numbers and file names in it are those of the release.
 
-21.1 Release 1.3, the low-power build at 850 MHz
+22.1 Release 1.3, the low-power build at 850 MHz
 ------------------------------------------------
 
 Release 1.3 is release 1.1's function, with its RTL and bench unchanged,
@@ -1997,7 +2162,7 @@ typical-only macro views and are estimates.
      - met
 
 
-21.2 Release 1.2.1, the 1.0 GHz grade
+22.2 Release 1.2.1, the 1.0 GHz grade
 -------------------------------------
 
 The 1.0 GHz grade is release 1.1's function with the core clock at 1.0 GHz,
@@ -2219,7 +2384,7 @@ Every other check of the grade passed. Release 1.2.1 closes those items with
 the grade's own case 8 (review finding G4).
 
 
-21.3 Release 1.1
+22.3 Release 1.1
 ----------------
 
 Release 1.1 is commit 0be0b6d (tag ``release-1.1``): release 1.0 with
@@ -2390,7 +2555,7 @@ the SRAMs rest on their typical-only timing views and are estimates.
      - met
 
 
-21.4 Release 1.0
+22.4 Release 1.0
 ----------------
 
 Release 1.0 is commit b3929d5 (tag ``release-1.0``). It is signed off:
@@ -2458,7 +2623,7 @@ on what the block level cannot see:
   it, from the RTL, and the case meets its conditions.
 
 
-21.5 Hand-off
+22.5 Hand-off
 -------------
 
 ``make handoff`` builds release 1.0's views for chip integration in

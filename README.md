@@ -10,18 +10,21 @@ requests for the transmit frame builder and events for firmware. It is one
 flat ASAP7 block with ten SRAM macros, built for a ten-year aging grade at
 850 MHz, with a 1.0 GHz grade and a low-power build of the same function.
 Release 1.4 carries spare cells, so that a later change needs metal and via
-masks only, and ECO 2 made in metal and vias on them. Release 1.5 is the same
-function on a portrait outline, for a chip that places the engine in a
-column, with headers entering on the north edge and verdicts, actions and
-events leaving on the south edge. Release 1.6 widens the SEQ_CNT window from
-64 to 128 frames, with two bitmap macros in each bank and fourteen macros in
-all, on a larger landscape outline.
+masks only. Release 1.5 is the same function on a portrait outline, for a
+chip that places the engine in a column, and release 1.6 widens the SEQ_CNT
+window from 64 to 128 frames, with fourteen macros on a larger landscape
+outline.
 
-![Release 1.6 layout](doc/layout_1_6.png)
+Releases 1.0 to 1.6 can lose a header-lane event while the event queue is
+empty, when events of both lanes meet in the event staging (specification,
+section 26). Releases 1.4.1, 1.5.1 and 1.6.1 carry the mend: ECO 3 in metal
+and vias on release 1.4, and both derivatives laid out again. They are the
+releases offered now.
 
-The picture is release 1.6's final layout (placement, macros and clock tree),
-drawn by `make w128-picture` from the layout of run r025, which the release
-run r026 rebuilt to the same final DEF.
+![Release 1.6.1 layout](doc/layout_1_6_1.png)
+
+The picture is release 1.6.1's final layout (placement, macros and clock
+tree), drawn by `make w128-picture` from the layout of run r029.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes, with each
@@ -34,71 +37,75 @@ counts as signed off.
 
 ## Targets
 
-The specification's targets are listed below against release 1.4, the
-signed-off 850 MHz release on the specified outline (run r018 on commit
-671870a, repeated by the release run r019 on commit 8b3eb17), and release
-1.6, the 128-frame window derivative, from its sign-off in run r025 on
-commit c5c6581, which the release run r026 on commit 65ea2c8 repeated
-with the same final DEF under the release bars. Release 1.6's outline is its
-own, fixed at its RTL freeze (specification, section 25), and its cell
-ceiling is 35,000. Paths through the SRAMs, power and IR drop rest on
-typical-only macro views and are estimates.
+The specification's targets are listed below against release 1.4.1, ECO 3 on
+release 1.4's base, the 850 MHz release on the specified outline (run r027 on
+commit 50db142), and release 1.6.1, the 128-frame window derivative (run r029
+on commit 7ec76a1). Release 1.6.1's outline is its own, fixed at its RTL
+freeze (specification, section 25), and its cell ceiling is 35,000. Paths
+through the SRAMs, power and IR drop rest on typical-only macro views and are
+estimates.
 
-| Target | Limit | Release 1.4 | Release 1.6 | Status |
+| Target | Limit | Release 1.4.1 | Release 1.6.1 | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging | 1.176 ns, slack >= 0 | +68.3 ps (func), through ECO 2's spare gates | +63.2 ps (func), the HEADERS counter's carry | met |
-| Setup, fresh | slack >= 0 | +114.3 ps (func_fresh) | +108.3 ps | met |
-| Scan shift, setup | 10 ns | +238.3 ps, +296.4 ps fresh | +216.6 ps, +275.6 ps fresh | met |
-| Hold at FF, aged and fresh, both modes | slack >= 0 | +14.8 ps aged, +15.7 ps fresh | +14.4 ps aged, +15.6 ps fresh | met |
+| Core clock, setup at SS 0.63 V 100 C, OCV and 7% aging | 1.176 ns, slack >= 0 | +70.4 ps (func), `action_ready` to the action queue's count | +46.2 ps (func), the qualifier expiry pick | met |
+| Setup, fresh | slack >= 0 | +115.3 ps (func_fresh) | +96.4 ps | met |
+| Scan shift, setup | 10 ns | +238.3 ps, +296.4 ps fresh | +278.6 ps, +333.8 ps fresh | met |
+| Hold at FF, aged and fresh, both modes | slack >= 0 | +14.8 ps aged, +15.7 ps fresh | +13.8 ps aged, +16.1 ps fresh | met |
 | Register port clock, crossings | 10 ns, asynchronous, bounded to 1.176 ns | crossings check passes, 936 crossings | passes, 935 crossings | met |
 | Uncertainty, port budgets | 35 and 8 ps; 470, 530, 590 ps; 4 ns | sdc and constrained checks pass in all four modes | the same | met |
 | Max transition, fanout | 70 ps data, 45 ps clock at SS, 20 | electrical check passes | passes | met |
-| Clock insertion delay, skew | 350 ps | 156.2 to 213.5 ps at SS (own check), 185.3 ps mean arrival (sign-off) | 167.5 to 230.2 ps, 197.8 ps mean arrival | met |
-| Clock trunk layers | M6 and M7 above the leaf level | 324.9 um on M6, 364.5 um on M7 (own check) | 518.6 um on M6, 483.1 um on M7 | met |
-| SLVT share | 25% of cells | 0% | 0% (6.9% LVT) | met |
-| Outline | rectangle 1.5:1, 52% utilization | 1.5003:1 east-west, release 1.0's die, 52.1% | 1.5002:1 east-west, 168.372 x 113.670 um die (19,138.8 um2, goal 19,136 to 19,142), 52.0% | met |
+| Clock insertion delay, skew | 350 ps | 156.2 to 213.5 ps at SS (own check), 185.3 ps mean arrival (sign-off) | 165.0 to 224.1 ps, 196.5 ps mean arrival | met |
+| Clock trunk layers | M6 and M7 above the leaf level | 324.9 um on M6, 364.5 um on M7 (own check) | 447.3 um on M6, 410.8 um on M7 | met |
+| SLVT share | 25% of cells | 0% (7.3% LVT) | 0% (5.6% LVT) | met |
+| Outline | rectangle 1.5:1, 52% utilization | 1.5003:1 east-west, release 1.0's die, 52.1% | 1.5002:1 east-west, 168.372 x 113.670 um die (19,138.8 um2, goal 19,136 to 19,142), 52.1% | met |
 | Routing layers | signals to M7, M8 and M9 power | routing check passes, 0 router violations | the same | met |
-| Static IR drop | 2% per rail | 0.62% (4.37 mV) | 1.43% VDD (10.04 mV), 0.73% VSS | met |
+| Static IR drop | 2% per rail | 0.62% (4.37 mV) | 1.43% VDD (10.0 mV), 0.73% VSS | met |
 | DRC, LVS | kit deck, no class beyond a stock block's | pass | pass | met |
 | Verdict latency, header rate | 10 cycles, 1 per cycle | 8 cycles, 1.000 over 21,905 cycles | the same | met |
+| Header-lane events lost with the event port ready | none while the event queue has room | 0 in the queues run (8 on release 1.4's RTL) | 0 (8 on release 1.6's RTL) | met |
 | Coverage, mutants | 90%; 85% and 70% control | 99.6% lines, 99.6% branches; 93.3%, 100% | the same | met |
-| Metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0; 108 nets rerouted | a new base, none made | met |
-| Spare cells | within 25 um of an island, 8 um of a buffer | 23.1 um, 7.0 um; 569 cells, 50.1 um2 (1.32%) | 21.7 um, 7.6 um; 792 cells, 71.1 um2 (1.71%) | met |
-| Power at TT, workload | none set | 35.21 mW (27.41 mW macros, assumed power included) | 47.32 mW (38.22 mW macros) | estimate |
-| Cell count | about 15,200 planned, 30,000 at most (1.6: 17,500 and 35,000) | 15,261 synthesized, 29,244 placed | 16,643 synthesized, 32,653 placed | met |
+| Metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0; 126 nets rerouted since the base | a new layout, none made | met |
+| Spare cells | within 25 um of an island, 8 um of a buffer | 23.1 um, 7.0 um; 569 cells, 60 in use | 21.7 um, 7.6 um; 792 cells, 71.1 um2 (1.72%) | met |
+| Power at TT, workload | none set | 35.21 mW (27.41 mW macros, assumed power included) | 47.29 mW (38.23 mW macros) | estimate |
+| Cell count | about 15,200 planned, 30,000 at most (1.6.1: 17,500 and 35,000) | 15,285 synthesized, 29,244 placed | 16,602 synthesized, 32,047 placed | met |
 
 ## Releases
 
 The releases are listed below. Each is rebuilt from this checkout by `make
-signoff`, and its detail is in the integration notes and its run record. In
-the release run r026, on commit 65ea2c8, every one of them was rebuilt and
-judged again under the release bars, the first seven to the same final DEFs
-as in run r022 and release 1.6 to that of run r025, and each was signed off
-but release 1.3, which stays open on its goals. Releases 1.5 and 1.6 are new
-bases on their own outlines and pins, not drop-ins for the earlier releases.
+signoff`, and its detail is in the integration notes and its run record.
+Releases 1.5.1 and 1.6.1 are new bases on their own outlines and pins, not
+drop-ins for the landscape releases, and each drops into the slot of release
+1.5 or 1.6 with the same abstract. Release 1.4.1 drops into release 1.4's
+slot.
 
 | Release | Commit | Configuration | Status | Run |
 |---|---|---|---|---|
-| 1.0 | b3929d5 | `signoff/recovery_engine.toml` | signed off | r007 |
-| 1.1, ECO 1 | 0be0b6d | `signoff/recovery_engine_eco1.toml` | signed off | r010 |
-| 1.2.1, 1.0 GHz grade | 56e4db1 | `signoff/recovery_engine_1ghz.toml` | signed off | r013 |
-| 1.3, low-power build | 62f4f27 | `signoff/recovery_engine_lp.toml` | not signed off: area and power goals open in `signoff/pending` | r016 |
-| 1.4 base, spare cells | 8b3eb17 | `signoff/recovery_engine_spare.toml` | signed off | r017, r019 |
-| 1.4, ECO 2 on the base | 8b3eb17 | `signoff/recovery_engine_eco2.toml` | signed off | r018, r019 |
-| 1.5, portrait derivative | e7b4507 | `signoff/recovery_engine_portrait.toml` | signed off | r020, r021, r022 |
-| 1.6, 128-frame window derivative | 65ea2c8 | `signoff/recovery_engine_w128.toml` | signed off | r023, r024, r025, r026 |
+| 1.4.1, ECO 3 on release 1.4 | 7ec76a1 | `signoff/recovery_engine_eco3.toml` | signed off | r027 |
+| 1.5.1, portrait derivative | 7ec76a1 | `signoff/recovery_engine_portrait.toml` | signed off | r028 |
+| 1.6.1, 128-frame window derivative | 7ec76a1 | `signoff/recovery_engine_w128.toml` | signed off | r029 |
+| 1.0 | b3929d5 | `signoff/recovery_engine.toml` | no longer offered: carries the event staging fault | r007 |
+| 1.1, ECO 1 | 0be0b6d | `signoff/recovery_engine_eco1.toml` | no longer offered: carries the fault | r010 |
+| 1.2.1, 1.0 GHz grade | 56e4db1 | `signoff/recovery_engine_1ghz.toml` | no longer offered: carries the fault | r013 |
+| 1.3, low-power build | 62f4f27 | `signoff/recovery_engine_lp.toml` | not signed off: area and power goals open in `signoff/pending`; carries the fault | r016 |
+| 1.4 base, spare cells | 8b3eb17 | `signoff/recovery_engine_spare.toml` | base layers of releases 1.4 and 1.4.1; carries the fault without ECO 3 | r017, r019 |
+| 1.4, ECO 2 on the base | 8b3eb17 | `signoff/recovery_engine_eco2.toml` | no longer offered: carries the fault; the start of ECO 3 | r018, r019 |
+| 1.5, portrait derivative | e7b4507 | (built again as 1.5.1) | withdrawn: carries the fault | r020, r021, r022 |
+| 1.6, 128-frame window derivative | 65ea2c8 | (built again as 1.6.1) | withdrawn: carries the fault | r023 to r026 |
 
-Release 1.2 (09f80cd) was the 1.0 GHz grade before its bench copy was
-corrected, and was not signed off; 1.2.1 replaced it.
+The configurations of the releases that carry the fault still build and pass
+sign-off, because their frozen benches have no test of the fault. Releases
+1.5 and 1.6 are rebuilt by checking out their commits. Release 1.2 (09f80cd)
+was the 1.0 GHz grade before its bench copy was corrected, and was not signed
+off; 1.2.1 replaced it.
 
-Open or listed after release 1.6: the low-power build's two goals; the
-benches of releases 1.0 to 1.5 take a scan's abort commit just ahead of an
-OPEN or CLOSE of the same exchange for a miss (listed in the bench's known
-misses; the window derivative's bench checks both orders); the window
-derivative's random run fails its own check that the draw ended sequences
-both complete and incomplete at seeds 47, 48 and 51 of 1 to 60, whose few
-long sequences all came out one way (sign-off runs seeds 1 and 2, which
-pass); run r023's release 1.4 column of cells by unit is not reproducible.
+Open or listed: the low-power build's two goals; the benches of releases 1.0
+to 1.5 take a scan's abort commit just ahead of an OPEN or CLOSE of the same
+exchange for a miss (the window derivative's bench checks both orders); the
+bench does not model when the second lane may reserve a staging entry; sweeps
+of the window derivative's random run over seeds 1 to 120 showed five
+weaknesses of the checker and of the run's draw, each traced to the bench and
+listed in its known misses (sign-off runs seeds 1 and 2, which pass); run
+r023's release 1.4 column of cells by unit is not reproducible.
 
 ## Build and test
 
