@@ -1866,8 +1866,9 @@ while at most one is claimed, and a header-lane event is lost only once the
 event queue has filled (the interface specification, section 9.4). The firmware
 rules of section 8 do not change. SCAN and QEXPIRE wait while more than one
 staging entry is claimed, so several qualifier entries that expire in one
-tick are freed at least two cycles apart, 5 cycles apart beside a sweep that
-raises events, where release 1.4 freed them 2 to 3 cycles apart. Every window
+tick are freed at least two cycles apart. In the bench's recovery run, 15
+entries that expire in one tick are freed 5 cycles apart, where release 1.4
+frees them 2 or 3 cycles apart. Every window
 and deadline of the interface specification still holds. The ID register
 tells the releases apart (the interface specification, section 7.2):
 0x52450102 for release 1.4.1, 0x52450201 for release 1.5.1 and 0x52450301 for

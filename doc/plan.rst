@@ -1939,8 +1939,8 @@ unable to close the aborted exchange until a link recovery.
 
 The second lane now reserves only while at most one entry is claimed (section
 11.2), and the releases below carry the mend. While events are raised, SCAN
-and QEXPIRE issue less often: with 30 entries expiring in one tick beside the
-sweep, the entries are freed 5 cycles apart instead of 2 to 3. The verdict
+and QEXPIRE issue less often: in the bench's recovery run, 15 entries that
+expire in one tick are freed 5 cycles apart instead of 2 or 3. The verdict
 latency, the header rate, the one-cycle loop and the command wait bound do not
 change.
 
