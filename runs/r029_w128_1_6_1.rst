@@ -72,7 +72,40 @@ the order of the flops on each chain is new. The project's view check passed
 within its limits on every view, with the largest pessimism 6.6 ps in setup
 (``reg_addr[4]``) and 17.8 ps in hold (``hdr_data[33]``), both at SS aged.
 
-3. Not checked
+3. Random seeds beyond sign-off
+===============================
+
+Sign-off runs the random run with seeds 1 and 2, which pass. Sweeps of the
+derivative's random run on the RTL over seeds 1 to 120, with and without the
+mend, failed at some seeds on the weaknesses of the bench listed below. At
+each failing seed the design's outputs were traced against the
+specification and met it, and with trial fixes of the bench, kept outside the
+repository, all 120 seeds and the twelve runs passed. The landscape benches
+share the checker and can meet the same weaknesses; their random run failed
+only at seed 20 of 1 to 80, on the known miss of a scan commit just ahead of
+an OPEN.
+
+- An ELS reply on the reserved ID of the entry that a scan's commit of
+  another exchange takes is predicted NOT_TRACKED when it is taken after the
+  commit cycle K but judged before the ABTS is seen, while the design
+  delivers it CONTROL as section 5 of the specification requires (seed 19).
+- A read of QUALIFIER_VALID is accepted only with the mask of the request
+  cycle or of the acknowledge, not with that of a cycle between them, which
+  the interface specification allows (seed 56).
+- A commit is reported as following a header that blocks it when a header of
+  the exchange index is taken after K but up to 7 cycles before the ABTS
+  appears, although only cycles K - 2 to K block it (seen once the draw was
+  changed).
+- The check that sequences left the window both complete and with a frame
+  missing depends on the draw, which lets only 4 to 6 sequences pass offset
+  128 (seeds 14, 52, 55, 59 and 68 of 1 to 80).
+- The bench keeps at most 256 copies of the model, which a run that posts
+  aborts densely can exceed while many aborts are due (seed 29).
+
+The bench's README is not changed for these, because the locked and released
+bench patches take its known-miss list as their context.
+
+4. Not checked
 ==============
 
 The per-port figures of the integration notes come from the flow's reports of

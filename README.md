@@ -104,7 +104,7 @@ exchange for a miss (the window derivative's bench checks both orders); the
 bench does not model when the second lane may reserve a staging entry; sweeps
 of the window derivative's random run over seeds 1 to 120 showed five
 weaknesses of the checker and of the run's draw, each traced to the bench and
-listed in its known misses (sign-off runs seeds 1 and 2, which pass); run
+listed in run r029 (sign-off runs seeds 1 and 2, which pass); run
 r023's release 1.4 column of cells by unit is not reproducible.
 
 ## Build and test
