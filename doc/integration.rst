@@ -1501,9 +1501,10 @@ at 100 MHz.
 19.6 Views
 ----------
 
-``make handoff-1.5`` builds the derivative's hand-off in
+At commit e7b4507, ``make handoff-1.5`` builds the derivative's hand-off in
 ``build/portrait/flow/handoff`` and copies it to
-``build/release-1.5/portrait``, beside a ``MANIFEST.rst`` that points to it.
+``build/release-1.5/portrait``, beside a ``MANIFEST.rst`` that points to it
+(release 1.5.1's is in section 21.3).
 The hand-off holds the views of section 13 with their own manifest, and the
 LEF and the six Liberty views are committed in ``views/release-1.5/portrait``.
 Sign-off's ``rebuilt`` check holds the committed views equal to the views
@@ -1829,9 +1830,10 @@ final netlists (r025), and the longest chain loads in 2.72 us at 100 MHz.
 20.6 Views
 ----------
 
-``make handoff-1.6`` builds the derivative's hand-off in
+At commit 65ea2c8, ``make handoff-1.6`` builds the derivative's hand-off in
 ``build/w128/flow/handoff`` and copies it to ``build/release-1.6/w128``,
-beside a ``MANIFEST.rst`` that points to it. The hand-off holds the views of
+beside a ``MANIFEST.rst`` that points to it (release 1.6.1's is in section
+21.3). The hand-off holds the views of
 section 13 with their own manifest, and the LEF and the six Liberty views are
 committed in ``views/release-1.6/w128``. Sign-off's ``rebuilt`` check holds
 the committed views equal to the views just built (r025). The LEF's block is

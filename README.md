@@ -111,16 +111,15 @@ r023's release 1.4 column of cells by unit is not reproducible.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's function checks on release 1.0 and on the copies of ECO 1, the
-grade, the low-power build, the spare base, ECO 2 and both derivatives, the
-flow through placement with its equivalence proof, early sign-off and placed
-checks, the same flow for the grade, the low-power build, the spare base and
-both derivatives, and the window derivative's split window proof with its
-self-test. `make signoff` rebuilds every release from a clean checkout to GDS
-and runs the sign-off command and the project's own checks on each layout;
-`make signoff SIGNOFF_FLAGS=--release` applies the release bars to all but
-the low-power build. `make handoff-1.4`, `make handoff-1.5` and `make
-handoff-1.6` build each release's hand-off views with its manifest. CI took 783 s
-alone on a clean clone of commit b67df19, and 767 s with the window
-derivative's checks taken out (run r026); nothing was left out of it for
-time.
-`make model` runs the Murphi models (outside CI).
+grade, the low-power build, the spare base, ECO 2, ECO 3 and both
+derivatives, the flow through placement with its equivalence proof, early
+sign-off and placed checks, the same flow for the grade, the low-power build,
+the spare base and both derivatives, and the window derivative's split window
+proof with its self-test. `make signoff` rebuilds every release from a clean
+checkout to GDS, ECOs included, and runs the sign-off command and the
+project's own checks on each layout; `make signoff SIGNOFF_FLAGS=--release`
+applies the release bars to all but the low-power build. `make
+handoff-1.4.1`, `make handoff-1.5.1` and `make handoff-1.6.1` build the
+hand-off views of the releases offered, each with its manifest. CI took 594 s
+alone on a clean clone of commit 1a63d7c; nothing was left out of it for
+time. `make model` runs the Murphi models (outside CI).
