@@ -1133,6 +1133,10 @@ Every limit of release 1.1 is met.
 18. Release 1.4, the spare-cell base and ECO 2
 ==============================================
 
+Release 1.4 carries the event staging fault, and release 1.4.1, ECO 3 on the
+same base, replaces it (section 21). This section describes release 1.4 and
+holds for release 1.4.1 where section 21 gives no other figure.
+
 Release 1.4 is release 1.1's function with ECO 2 (CONTROL[1], duplicate
 events off), made in metal and vias only on a base that carries spare cells
 (the specification, section 23). It drops into release 1.1's slot: the die,
@@ -1239,6 +1243,10 @@ base's.
 
 19. Release 1.5, the portrait derivative
 ========================================
+
+Release 1.5 carries the event staging fault, and release 1.5.1, laid out
+again with the mend, replaces it (section 21). This section describes release
+1.5, and its outline, pins, floorplan and power grid hold for release 1.5.1.
 
 Release 1.5 (``recovery_engine_portrait``) is release 1.4's function on an
 outline of 1.5:1 north-south, for a chip that places the engine in a column
@@ -1527,6 +1535,10 @@ chain carries its own data, so they must be ignored.
 
 20. Release 1.6, the 128-frame window derivative
 ================================================
+
+Release 1.6 carries the event staging fault, and release 1.6.1, laid out
+again with the mend, replaces it (section 21). This section describes release
+1.6, and its outline, pins, floorplan and power grid hold for release 1.6.1.
 
 Release 1.6 (``recovery_engine_w128``) is release 1.4's function with a
 SEQ_CNT window of 128 frames in place of 64, for storage arrays that move
