@@ -30,7 +30,9 @@ bump columns, and the sign-off of the pass at its RTL freeze. Run r026 is the
 release run of release 1.6, with every earlier release again; its figures
 are the derivative's. Runs r027 to r029 mend the event staging (specification,
 section 26): ECO 3 in metal on release 1.4 (release 1.4.1), and the portrait
-and window derivatives laid out again (releases 1.5.1 and 1.6.1).
+and window derivatives laid out again (releases 1.5.1 and 1.6.1). Run r030 is
+their release run, with every earlier release again; its figures are the
+window derivative's.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -64,4 +66,5 @@ r026   65ea2c8     release    +63.2        0         +14.4 (FF)       0         
 r027   50db142     eco3       +70.4        0         +14.8 (FF)       0         0      3,786        r027_eco3.rst
 r028   7ec76a1     signoff    +55.4        0         +13.9 (FF)       0         0      3,731        r028_portrait_1_5_1.rst
 r029   7ec76a1     signoff    +46.2        0         +13.8 (FF)       0         0      4,142        r029_w128_1_6_1.rst
+r030   6137579     release    +46.2        0         +13.8 (FF)       0         0      4,142        r030_release_1_4_1.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

@@ -40,7 +40,8 @@ counts as signed off.
 The specification's targets are listed below against release 1.4.1, ECO 3 on
 release 1.4's base, the 850 MHz release on the specified outline (run r027 on
 commit 50db142), and release 1.6.1, the 128-frame window derivative (run r029
-on commit 7ec76a1). Release 1.6.1's outline is its own, fixed at its RTL
+on commit 7ec76a1), both repeated with the same final DEFs by the release run
+r030 on commit 6137579. Release 1.6.1's outline is its own, fixed at its RTL
 freeze (specification, section 25), and its cell ceiling is 35,000. Paths
 through the SRAMs, power and IR drop rest on typical-only macro views and are
 estimates.
@@ -72,7 +73,10 @@ estimates.
 ## Releases
 
 The releases are listed below. Each is rebuilt from this checkout by `make
-signoff`, and its detail is in the integration notes and its run record.
+signoff`, and its detail is in the integration notes and its run record. The
+release run r030, on commit 6137579, rebuilt every configuration from a clean
+checkout to the same final DEFs as before and judged each under the release
+bars: all passed but the low-power build, which stays open on its goals.
 Releases 1.5.1 and 1.6.1 are new bases on their own outlines and pins, not
 drop-ins for the landscape releases, and each drops into the slot of release
 1.5 or 1.6 with the same abstract. Release 1.4.1 drops into release 1.4's
@@ -80,9 +84,9 @@ slot.
 
 | Release | Commit | Configuration | Status | Run |
 |---|---|---|---|---|
-| 1.4.1, ECO 3 on release 1.4 | 7ec76a1 | `signoff/recovery_engine_eco3.toml` | signed off | r027 |
-| 1.5.1, portrait derivative | 7ec76a1 | `signoff/recovery_engine_portrait.toml` | signed off | r028 |
-| 1.6.1, 128-frame window derivative | 7ec76a1 | `signoff/recovery_engine_w128.toml` | signed off | r029 |
+| 1.4.1, ECO 3 on release 1.4 | 6137579 | `signoff/recovery_engine_eco3.toml` | signed off | r027, r030 |
+| 1.5.1, portrait derivative | 6137579 | `signoff/recovery_engine_portrait.toml` | signed off | r028, r030 |
+| 1.6.1, 128-frame window derivative | 6137579 | `signoff/recovery_engine_w128.toml` | signed off | r029, r030 |
 | 1.0 | b3929d5 | `signoff/recovery_engine.toml` | no longer offered: carries the event staging fault | r007 |
 | 1.1, ECO 1 | 0be0b6d | `signoff/recovery_engine_eco1.toml` | no longer offered: carries the fault | r010 |
 | 1.2.1, 1.0 GHz grade | 56e4db1 | `signoff/recovery_engine_1ghz.toml` | no longer offered: carries the fault | r013 |
