@@ -260,7 +260,7 @@ include grade/grade.mk
 include lp/lp.mk
 include spare/spare.mk
 include eco/eco2/eco2.mk
-include eco/eco3/eco3.mk
+include eco/eco4/eco4.mk
 include portrait/portrait.mk
 include ci.mk
 include w128/w128.mk

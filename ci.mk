@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/recovery_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco1-function ci-grade-function ci-lp-function ci-early ci-grade ci-lp \
-        ci-spare-function ci-eco2-function ci-eco3-function ci-spare ci-portrait-function ci-portrait \
+        ci-spare-function ci-eco2-function ci-eco4-function ci-spare ci-portrait-function ci-portrait \
         ci-w128-function ci-w128
 
 # Function first, release 1.0's, ECO 1's and the 1.0 GHz grade's, then the
@@ -16,7 +16,7 @@ CI_CHECKS      = lock,design,bench,coverage,mutants
 # build's lock and design checks and its flow through placement with the same.
 # The low-power build's bench, model and cases are release 1.1's byte for
 # byte, which ci-eco1-function runs, so they are not run a second time; the
-# same holds for the spare base. ECO 2's and ECO 3's benches run on their
+# same holds for the spare base. ECO 2's and ECO 4's benches run on their
 # patched copies, and the base's flow through placement with its early sign-off and floorplan
 # targets. The portrait and w128 derivatives' benches run on their own
 # patched copies, and their flows through placement with their early
@@ -27,9 +27,9 @@ CI_CHECKS      = lock,design,bench,coverage,mutants
 # the layout work writes only its own build folders, so the two run side by
 # side, each in order, and CI keeps within its time. Each log is printed whole
 # once both have ended.
-CI_SOURCES  = eco1-sources grade-sources eco2-sources eco3-sources portrait-sources w128-sources
+CI_SOURCES  = eco1-sources grade-sources eco2-sources eco4-sources portrait-sources w128-sources
 CI_FUNCTION = ci-function ci-eco1-function ci-grade-function ci-lp-function ci-spare-function \
-              ci-eco2-function ci-eco3-function ci-portrait-function ci-w128-function
+              ci-eco2-function ci-eco4-function ci-portrait-function ci-w128-function
 CI_LAYOUT   = place equiv ci-early checks-placed check-selftest-placed ci-grade ci-lp ci-spare ci-portrait \
               ci-w128
 
@@ -67,8 +67,8 @@ ci-spare-function: eco1-sources
 ci-eco2-function: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/ci_eco2_function
 
-ci-eco3-function: eco3-sources
-	signoff run $(ECO3_CONFIG) --only lock,design,bench --out build/signoff/ci_eco3_function
+ci-eco4-function: eco4-sources
+	signoff run $(ECO4_CONFIG) --only lock,design,bench --out build/signoff/ci_eco4_function
 
 ci-spare: spare-early
 	$(SPARE_MAKE) checks-placed
@@ -97,7 +97,7 @@ ci-early: $(BUILD)/place/place.odb
 # Every stage of release 1.0 to GDS, then the sign-off command, the project's
 # own checks and the readback of the resolved constraints; then ECO 1 on that
 # database, the 1.0 GHz grade, the low-power build, the spare base, ECO 2
-# on the base, ECO 3 after it, the portrait derivative and the 128-frame
+# on the base, ECO 4 after it, the portrait derivative and the 128-frame
 # window derivative, each with its own sign-off and the same checks, and last
 # the census of both 850 MHz layouts. The checks run even when a sign-off fails, so every verdict
 # is seen. SIGNOFF_FLAGS=--release applies the release bars to every
@@ -114,7 +114,7 @@ signoff: signoff-inputs handoff
 	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) spare-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
-	$(MAKE) eco3-signoff || status=1; \
+	$(MAKE) eco4-signoff || status=1; \
 	$(MAKE) portrait-signoff || status=1; \
 	$(MAKE) w128-signoff || status=1; \
 	$(MAKE) census || status=1; \

@@ -9,8 +9,8 @@ PORTRAIT         = build/portrait
 PORTRAIT_SRC     = $(PORTRAIT)/src
 PORTRAIT_RTL     = $(patsubst rtl/%,$(PORTRAIT_SRC)/rtl/%,$(RTL))
 PORTRAIT_PATCHES = eco/rtl.patch eco/bench.patch eco/eco2/rtl.patch eco/eco2/bench.patch \
-                   portrait/rtl.patch portrait/bench.patch eco/eco3/rtl.patch portrait/id.patch \
-                   eco/eco3/bench.patch portrait/id_bench.patch
+                   portrait/rtl.patch portrait/bench.patch eco/eco4/rtl.patch portrait/id.patch \
+                   eco/eco4/bench.patch portrait/id_bench.patch
 PORTRAIT_BUILD   = $(PORTRAIT)/flow
 PORTRAIT_CONFIG  = signoff/recovery_engine_portrait.toml
 PORTRAIT_MAKE    = $(MAKE) --no-print-directory PORTRAIT_BUILD_RUNNING=1 SPARE_BUILD_RUNNING=1 LP_BUILD_RUNNING=1 \
@@ -86,12 +86,12 @@ portrait-report-selftest: portrait-finish
 	    --selftest --report $(PORTRAIT_REPORT)/selftest.rpt
 
 #------------------------------------------------------------------------------
-# Hand-off views of release 1.5.1
+# Hand-off views of release 1.5.2
 #------------------------------------------------------------------------------
 
-PORTRAIT_VIEWS = views/release-1.5.1/portrait
+PORTRAIT_VIEWS = views/release-1.5.2/portrait
 
-.PHONY: portrait-handoff portrait-views portrait-picture handoff-1.5.1
+.PHONY: portrait-handoff portrait-views portrait-picture handoff-1.5.2
 portrait-handoff: portrait-synth
 	$(PORTRAIT_MAKE) VIEWS=$(PORTRAIT_VIEWS) handoff
 
@@ -99,16 +99,16 @@ portrait-views: portrait-synth
 	$(PORTRAIT_MAKE) VIEWS=$(PORTRAIT_VIEWS) views
 
 portrait-picture: portrait-synth
-	$(PORTRAIT_MAKE) LAYOUT_PICTURE=doc/layout_1_5_1.png LAYOUT_PICTURE_WIDTH=440 layout-picture
+	$(PORTRAIT_MAKE) LAYOUT_PICTURE=doc/layout_1_5_2.png LAYOUT_PICTURE_WIDTH=440 layout-picture
 
-handoff-1.5.1: portrait-handoff
-	@mkdir -p build/release-1.5.1
-	rm -rf build/release-1.5.1/portrait
-	cp -r $(PORTRAIT_BUILD)/handoff build/release-1.5.1/portrait
-	{ echo "Release 1.5.1 hand-off"; echo "======================"; echo; \
+handoff-1.5.2: portrait-handoff
+	@mkdir -p build/release-1.5.2
+	rm -rf build/release-1.5.2/portrait
+	cp -r $(PORTRAIT_BUILD)/handoff build/release-1.5.2/portrait
+	{ echo "Release 1.5.2 hand-off"; echo "======================"; echo; \
 	  echo "The portrait derivative's layout is in portrait/. Its MANIFEST.rst lists its views,"; \
 	  echo "their generator and their sums, and the commit that built them."; } \
-	    > build/release-1.5.1/MANIFEST.rst
+	    > build/release-1.5.2/MANIFEST.rst
 
 #------------------------------------------------------------------------------
 # Sign-off and the project's own checks on the derivative's layout

@@ -96,9 +96,9 @@ reason = "the derivative keeps release 1.4's port list, names, directions and wi
 # Hand-off views of release 1.5: the committed abstract and Liberty equal the
 # ones just built from the derivative's database
 [[rebuilt]]
-committed = "views/release-1.5.1/portrait/recovery_engine.lef"
+committed = "views/release-1.5.2/portrait/recovery_engine.lef"
 built     = "build/portrait/flow/handoff/recovery_engine.lef"
 
 [[rebuilt]]
-committed = "views/release-1.5.1/portrait/recovery_engine_*.lib"
+committed = "views/release-1.5.2/portrait/recovery_engine_*.lib"
 built     = "build/portrait/flow/handoff/recovery_engine_*.lib"

@@ -97,9 +97,9 @@ reason = "the derivative keeps release 1.4's port list, names, directions and wi
 # Hand-off views of the derivative: the committed abstract and Liberty equal
 # the ones just built from its database
 [[rebuilt]]
-committed = "views/release-1.6.1/w128/recovery_engine.lef"
+committed = "views/release-1.6.2/w128/recovery_engine.lef"
 built     = "build/w128/flow/handoff/recovery_engine.lef"
 
 [[rebuilt]]
-committed = "views/release-1.6.1/w128/recovery_engine_*.lib"
+committed = "views/release-1.6.2/w128/recovery_engine_*.lib"
 built     = "build/w128/flow/handoff/recovery_engine_*.lib"

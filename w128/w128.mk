@@ -10,8 +10,8 @@ W128         = build/w128
 W128_SRC     = $(W128)/src
 W128_RTL     = $(patsubst rtl/%,$(W128_SRC)/rtl/%,$(RTL))
 W128_PATCHES = eco/rtl.patch eco/bench.patch eco/eco2/rtl.patch eco/eco2/bench.patch \
-               w128/rtl.patch w128/bench.patch eco/eco3/rtl.patch w128/id.patch \
-               eco/eco3/bench.patch w128/id_bench.patch
+               w128/rtl.patch w128/bench.patch eco/eco4/rtl.patch w128/id.patch \
+               eco/eco4/bench.patch w128/id_bench.patch
 W128_BUILD   = $(W128)/flow
 W128_CONFIG  = signoff/recovery_engine_w128.toml
 W128_MAKE    = $(MAKE) --no-print-directory W128_BUILD_RUNNING=1 SPARE_BUILD_RUNNING=1 LP_BUILD_RUNNING=1 \
@@ -98,16 +98,16 @@ w128-units: w128-synth portrait-synth
 	@mkdir -p $(W128_REPORT)
 	python3 flow/cells_by_unit.py --reference $(PORTRAIT_BUILD)/synth/recovery_engine.v \
 	    --reference-name "release 1.5" --design $(W128_BUILD)/synth/recovery_engine.v \
-	    --design-name "release 1.6.1" > $(W128_REPORT)/units.rpt
+	    --design-name "release 1.6.2" > $(W128_REPORT)/units.rpt
 	cat $(W128_REPORT)/units.rpt
 
 #------------------------------------------------------------------------------
 # Hand-off views of the derivative
 #------------------------------------------------------------------------------
 
-W128_VIEWS = views/release-1.6.1/w128
+W128_VIEWS = views/release-1.6.2/w128
 
-.PHONY: w128-handoff w128-views w128-picture handoff-1.6.1
+.PHONY: w128-handoff w128-views w128-picture handoff-1.6.2
 w128-handoff: w128-synth
 	$(W128_MAKE) VIEWS=$(W128_VIEWS) handoff
 
@@ -121,14 +121,14 @@ w128-picture: w128-synth
 	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_w128_placed.png LAYOUT_PICTURE_WIDTH=800 LAYOUT_STAGE=place \
 	    LAYOUT_DEF=$(W128_BUILD)/place/place.def layout-picture
 
-handoff-1.6.1: w128-handoff
-	@mkdir -p build/release-1.6.1
-	rm -rf build/release-1.6.1/w128
-	cp -r $(W128_BUILD)/handoff build/release-1.6.1/w128
-	{ echo "Release 1.6.1 hand-off"; echo "======================"; echo; \
+handoff-1.6.2: w128-handoff
+	@mkdir -p build/release-1.6.2
+	rm -rf build/release-1.6.2/w128
+	cp -r $(W128_BUILD)/handoff build/release-1.6.2/w128
+	{ echo "Release 1.6.2 hand-off"; echo "======================"; echo; \
 	  echo "The 128-frame window derivative's layout is in w128/. Its MANIFEST.rst lists its"; \
 	  echo "views, their generator and their sums, and the commit that built them."; } \
-	    > build/release-1.6.1/MANIFEST.rst
+	    > build/release-1.6.2/MANIFEST.rst
 
 #------------------------------------------------------------------------------
 # Sign-off and the project's own checks on the derivative's layout
