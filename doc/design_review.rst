@@ -513,23 +513,38 @@ R11, so it enters at a channel's mouth.
 =======================================
 
 The fix of R4 let the second lane reserve staging entries while at most two
-were claimed. A case of events of both lanes with the event port ready in
-every cycle, worked through the released RTL after release 1.6, showed that
-this loses header-lane events with the event queue empty (specification,
-section 26). The mend is in releases 1.4.1, 1.5.1 and 1.6.1. The runs and
-checks named are those of ``signoff/recovery_engine_eco3.toml``,
+were claimed and refused a header-lane event while four were claimed. A case
+of events of both lanes with the event port ready in every cycle, worked
+through the released RTL after release 1.6, showed that this loses
+header-lane events with the event queue empty (specification, section 26). A
+second case, worked through the first mend, showed that its tighter bound
+frees expired entries later than the interface specification states. The
+mend of both is in releases 1.4.2, 1.5.2 and 1.6.2. The runs and checks named
+are those of ``signoff/recovery_engine_eco4.toml``,
 ``signoff/recovery_engine_portrait.toml`` and
 ``signoff/recovery_engine_w128.toml``.
 
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | No.  | Failing case                                 | Severity | Fix                                      | Covered by                     |
 +======+==============================================+==========+==========================================+================================+
-| Q1   | A cycle begins with an empty staging and two | serious  | The second lane reserves only while at   | the bench's queues run (30     |
-|      | reservations. A second-lane push, a          |          | most one entry is claimed, so at most    | entries expiring in one tick,  |
-|      | header-lane push and a new reservation leave |          | three are claimed while the event queue  | idle scans and duplicates in   |
-|      | four entries claimed with none drained, and  |          | has room (specification, section 11.2);  | back-to-back pairs), seen      |
-|      | the next cycle's DUPLICATE_FRAME is lost and |          | ECO 3 in metal on release 1.4, and the   | failing on the RTL of releases |
-|      | counted in EVENTS_LOST while the event queue |          | derivatives laid out again               | 1.4, 1.5 and 1.6 with 8        |
+| Q1   | A cycle begins with an empty staging and two | serious  | A header-lane event also takes the entry | the bench's queues run (30     |
+|      | reservations. A second-lane push, a          |          | that drains in its cycle, so no          | entries expiring in one tick,  |
+|      | header-lane push and a new reservation leave |          | header-lane event is lost while the      | idle scans and duplicates in   |
+|      | four entries claimed with none drained, and  |          | event queue has room (specification,     | back-to-back pairs), seen      |
+|      | the next cycle's DUPLICATE_FRAME is lost and |          | section 11.2); ECO 4 in metal on release | failing on the RTL of releases |
+|      | counted in EVENTS_LOST while the event queue |          | 1.4, and the derivatives laid out again  | 1.4, 1.5 and 1.6 with 8        |
 |      | is empty. Any header-lane event can be the   |          |                                          | events lost                    |
 |      | one lost, BA_ACC_RECEIVED among them         |          |                                          |                                |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| Q2   | A mend of Q1 that lets the second lane       | serious  | The second lane keeps the bound of two,  | the BA_RJT trials at expiry in |
+|      | reserve only while at most one entry is      |          | and Q1 is mended at the header-lane      | the bench's queues run, seen   |
+|      | claimed: entries 0 and 1 expire in one tick  |          | acceptance instead, so the first two     | failing on the RTL of release  |
+|      | from cycle f, a SCAN with nothing due issues |          | entries that expire in one tick are      | 1.4.1 (6 errors). They catch   |
+|      | in f and the QEXPIRE of entry 0 in f + 1.    |          | freed two cycles apart (interface        | that RTL only where scans hold |
+|      | Two reservations then hold the QEXPIRE of    |          | specification, section 9.7)              | the free off, which the bench  |
+|      | entry 1 off in f + 3, so entry 1 is freed at |          |                                          | cannot place (listed miss)     |
+|      | the end of f + 6, and a BA_RJT taken in      |          |                                          |                                |
+|      | f + 3 is delivered with reason CONTROL where |          |                                          |                                |
+|      | the free at the end of f + 5 gives DROP      |          |                                          |                                |
+|      | ABORTED. SCANs are not seen at the ports     |          |                                          |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -241,6 +241,10 @@ Bits     Field
 3:0      0
 =======  =======================================================================
 
+The tick in an event raised by a header is the tick in progress in the
+header's cycle 4, counted from the cycle in which ``hdr_valid`` is sampled as
+cycle 0 (the S4 cycle of the pipeline).
+
 The event types and the source of their SEQ_ID and SEQ_CNT are listed below.
 Fields that a type does not carry are 0.
 
@@ -340,11 +344,14 @@ ID          Releases
 ==========  ==================================================================
 0x52450100  1.0 to 1.3, and the spare-cell base of release 1.4
 0x52450101  1.4 (ECO 2)
-0x52450102  1.4.1 (ECO 3)
+0x52450102  1.4.1 (ECO 3), withdrawn
+0x52450103  1.4.2 (ECO 4)
 0x52450200  1.5, the portrait derivative
-0x52450201  1.5.1, the portrait derivative built again
+0x52450201  1.5.1, the portrait derivative built again, withdrawn
+0x52450202  1.5.2, the portrait derivative built again
 0x52450300  1.6, the 128-frame window derivative
-0x52450301  1.6.1, the 128-frame window derivative built again
+0x52450301  1.6.1, the 128-frame window derivative built again, withdrawn
+0x52450302  1.6.2, the 128-frame window derivative built again
 ==========  ==================================================================
 
 The counters are 32 bits wide and wrap, except EVENTS_LOST, which saturates.
@@ -419,8 +426,9 @@ and its events.
 
 The second lane and the header lane can each push one event in the same cycle.
 The second-lane event always has a reserved staging entry and is accepted. The
-header-lane event is accepted when a free staging entry is not reserved, and is
-otherwise lost and counted in EVENTS_LOST. When both are accepted, their order
+header-lane event is accepted when a staging entry is neither occupied nor
+reserved at the start of the cycle, or when an entry drains in that cycle, and
+is otherwise lost and counted in EVENTS_LOST. When both are accepted, their order
 on the event port is free. Events of different cycles keep the order of the
 cycles.
 
@@ -441,7 +449,9 @@ The action queue holds 64 actions, counting the one on the action port. With
 the event port, before the first header-lane event is lost. While the event
 queue has room, no header-lane event is lost. Releases 1.0 to 1.6 can lose a
 header-lane event with the event queue empty, when events of both lanes meet
-(specification, section 26).
+(specification, section 26). While the event queue has room, the scanner and
+the qualifier expiry still wait in the cycles in which more than two staging
+entries are claimed (section 9.7).
 
 9.5 Register access and resets
 ------------------------------
@@ -514,11 +524,33 @@ completes its S4 before the free, so an LS_ACC or BA_ACC then advances the
 entry, while for one taken in the last cycle before the tick or in its first
 cycle the free wins as described above. The free is one cycle
 later when another entry's QSEND or QEXPIRE issued in the first cycle of that
-tick, or when a command issues in the second. It is at least two cycles later
-for each lower-numbered entry that expires with it, and it waits while more
-than one entry of the event staging is occupied or reserved (section 9.4).
-With none of these, two entries are freed at the same distance from the start
-of their ticks.
+tick, or when a command issues in the second. It is two cycles later for each
+lower-numbered entry that expires with it, and it waits while more than two
+entries of the event staging are occupied or reserved at the start of the
+cycle (section 9.4). With none of these, two entries are freed at the same
+distance from the start of their ticks.
+
+While the event queue has room, the staging holds a free off only when
+QEXPIREs, a SCAN and header-lane events claim three entries together. A QEXPIRE
+claims an entry from the cycle after its issue for at least four cycles. A
+SCAN issues at most every fourth cycle, is not seen at the ports unless it
+commits an abort or raises an event, and claims an entry for three cycles, or
+for at least four when it raises an event. A header-lane event claims an entry
+from the cycle after its header's S5 until it drains. The outcomes are then as
+follows.
+
+- Without header-lane events in the staging, the first two entries that
+  expire in one tick are freed two cycles apart, whether the scanner runs or
+  not.
+- A third or later entry is freed two or three cycles after the one before it.
+  It is three when its predecessor's QEXPIRE issued two cycles after the one
+  before that and a SCAN issued in the cycle before or after its predecessor's
+  QEXPIRE. A reply whose S3 falls in the cycle between the two possible frees
+  may therefore find its entry or not.
+- While header-lane events keep three entries claimed, the free waits for as
+  long as they do, and a reply taken in that time may likewise find its entry
+  or not. A flood of duplicates, at one event a cycle, can do this, and
+  CONTROL[1] (duplicate events off) ends it.
 
 When the free falls at the end of the reply's S3 cycle, the entry is already
 free in the reply's S4 cycle, and a SCAN whose S4 is that cycle can commit

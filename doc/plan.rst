@@ -209,7 +209,7 @@ A BA_RJT leaves its entry as it is. The entry stays in ABTS_SENT with its
 reserved ELS ID and its expiry, no REC is sent, and the entry is freed at
 expiry with RECOVERY_DONE outcome 0. Every BA_RJT that finds its entry in
 ABTS_SENT is delivered and raises BA_RJT_RECEIVED, a repeated one too, unless
-the event staging has no free unreserved entry (section 11.3). A
+the event staging loses the event (section 11.3). A
 BA_RJT on an entry in REC_DUE, REC_SENT or QUALIFIED takes the last row of
 rule 3, and one that matches no valid entry takes rules 4 to 6 like any other
 control frame.
@@ -367,7 +367,7 @@ The scanner visits the exchanges in the order row 0 bank 0, row 0 bank 1, row
 next target, the scanner waits for it and skips nothing. A sweep of the 512
 exchanges takes at least 2,048 cycles (2.41 us). It takes longer while
 headers, commands or qualifier ops hold it off, and it stops while the action
-queue has no room, more than one entry of the event staging is occupied or
+queue has no room, more than two entries of the event staging are occupied or
 reserved (section 11.2), or ``CONTROL[0]`` is 0.
 
 A SCAN op acts on the merged state word as follows.
@@ -470,9 +470,10 @@ had reached QUALIFIED and 0 otherwise. QEXPIRE of an expired entry issues
 in the second cycle of the tick in which it expires and frees the entry at the
 end of the fourth. It issues later when a command takes the second lane, when
 a QSEND or QEXPIRE issued in the cycle before, when a lower-numbered entry is
-also expired, or while more than one entry of the event staging is occupied or
-reserved. Expired entries are freed in order of entry number, at least two
-cycles apart. A BA_RJT does not move an entry, so an entry whose ABTS was
+also expired, or while more than two entries of the event staging are occupied
+or reserved. Expired entries are freed in order of entry number, two cycles
+apart, and from the third entry of one tick on two or three cycles apart
+(interface specification, section 9.7). A BA_RJT does not move an entry, so an entry whose ABTS was
 rejected is freed in ABTS_SENT with outcome 0. A CLOSE of the exchange does
 not free its entry.
 If a header's advance and a QEXPIRE free meet on one entry in one cycle, the
@@ -584,14 +585,14 @@ Events pass a four-entry staging FIFO that accepts up to two events per cycle,
 one from each lane, and then the 128-entry event queue with an output register.
 A second-lane op that may push reserves its action slot and its staging entry
 when it issues. The push uses the reservation, so a second-lane event or action
-is not lost. An op that reserves a staging entry issues only while at most one
-entry is occupied or reserved at the start of the cycle, so at most two are
-reserved. Header-lane events take only staging entries that are neither
-occupied nor reserved at the start of the cycle. When none is free the event is
-lost and counted in EVENTS_LOST, which saturates. The staging drains one entry
-a cycle while the event queue has room, so at most three entries are then
-occupied or reserved at the start of a cycle, and no header-lane event is
-lost until the event queue has filled.
+is not lost. An op that reserves a staging entry issues only while at most two
+entries are occupied or reserved at the start of the cycle, so at most three
+are reserved and at most four claimed. A header-lane event takes an entry that
+is neither occupied nor reserved at the start of the cycle, or else the entry
+that drains in that cycle. When there is neither, the event is lost and counted
+in EVENTS_LOST, which saturates. With four entries claimed, at least one is
+occupied, and the staging drains one entry a cycle while the event queue has
+room, so no header-lane event is lost until the event queue has filled.
 
 11.3 Full queues
 ----------------
@@ -605,17 +606,21 @@ Condition                Effect
 =======================  ================================================================
 action queue full        SCAN and QSEND do not issue. Aborts stay due in the state word
                          and REC_DUE entries wait. Headers and commands go on.
-more than one staging    SCAN and QEXPIRE do not issue. Expired entries stay valid,
-entry claimed            which is safe, since they are only held longer.
+more than two staging    SCAN and QEXPIRE do not issue. Expired entries stay valid,
+entries claimed          which is safe, since they are only held longer.
 no free unreserved       a header-lane event is lost and EVENTS_LOST counts it. The
-staging entry            verdict is unaffected.
+staging entry and none   verdict is unaffected. This happens only while the event
+draining                 queue is full.
 =======================  ================================================================
 
 The event staging fills when the event queue is full and ``event_ready`` stays
 low, so a stalled firmware reader stops the scanner and the qualifier expiry,
 and then loses header-lane events. A remote port that sends a sequence again,
-or a fabric that duplicates frames, raises up to one DUPLICATE_FRAME a cycle
-and can fill the staging on its own. Firmware then sets CONTROL[1] (duplicate events off), and
+or a fabric that duplicates frames, raises up to one DUPLICATE_FRAME a cycle,
+as fast as the staging drains. Beside the second lane's events it can then keep
+three entries claimed and hold the scanner and the qualifier expiry off, and
+with the event port stalled it fills the staging on its own. Firmware then
+sets CONTROL[1] (duplicate events off), and
 a header judged DROP DUPLICATE raises no event, takes no staging entry and is
 counted in neither EVENTS nor EVENTS_LOST. Its verdict, its reason and the
 DROPPED count do not change. The bit is read in S5 on register outputs (section
@@ -1486,7 +1491,7 @@ die area               16,320 to 16,326 um2                  16,323 to 16,329 um
 
 Two bases of one function must be told apart, because a metal fix on either
 raises only the low byte of the ID. The derivative's ID read 0x52450200 in
-release 1.5 and reads 0x52450201 in release 1.5.1 (section 26): bits 15 to 8
+release 1.5 and reads 0x52450202 in release 1.5.2 (section 26): bits 15 to 8
 tell the portrait derivative (02) from the landscape engine (01), and bits 7
 to 0 count the revisions of its own base. This is the
 derivative's only change of function. It is made as an RTL patch of the ID
@@ -1659,7 +1664,7 @@ count-only tracking and raises WINDOW_FALLBACK, delivered IN_ORDER only if its
 offset is exactly 128 and all 128 bits are set. The one-cycle loop stays one
 cycle and the verdict latency stays 8 cycles.
 
-The ID read 0x52450300 in release 1.6 and reads 0x52450301 in release 1.6.1
+The ID read 0x52450300 in release 1.6 and reads 0x52450302 in release 1.6.2
 (section 26). Bits 15 to 8 tell this derivative (03) from the landscape
 engine (01) and the portrait derivative (02), and bits 7 to 0 count the
 revisions of its own base. The bench patch, written from this
@@ -1923,57 +1928,62 @@ ones, as the mend of section 26 is. The die area has joined the derivative's
 locked limits as a goal on ``die_area_um2``, held within 19,136 to 19,142 um2.
 
 
-26. Releases 1.4.1, 1.5.1 and 1.6.1, the event staging mended
+26. Releases 1.4.2, 1.5.2 and 1.6.2, the event staging mended
 =============================================================
 
-Releases 1.0 to 1.6 let the second lane reserve a staging entry while at most
-two entries were occupied or reserved. Since the staging drains only an entry
-that it held at the start of the cycle, a cycle that begins with two
-reservations and no event can take a second-lane push, a header-lane push and
-a new reservation, and end with four entries claimed. The header-lane event
-of the next cycle is then lost and counted in EVENTS_LOST while the event
-queue is empty. Qualifier entries that expire in one tick, scans that raise
-events and duplicates in back-to-back pairs meet in this way with
+Releases 1.0 to 1.6 refuse a header-lane event while four staging entries are
+claimed, also in a cycle in which one of them drains. A cycle that begins with
+two reservations and no event can take a second-lane push, a header-lane push
+and a new reservation, and end with four entries claimed. The header-lane
+event of the next cycle is then lost and counted in EVENTS_LOST while the
+event queue is empty. Qualifier entries that expire in one tick, scans that
+raise events and duplicates in back-to-back pairs meet in this way with
 ``event_ready`` high in every cycle. A lost BA_ACC_RECEIVED leaves firmware
 unable to close the aborted exchange until a link recovery.
 
-The second lane now reserves only while at most one entry is claimed (section
-11.2), and the releases below carry the mend. While events are raised, SCAN
-and QEXPIRE issue less often: in the bench's recovery run, 15 entries that
-expire in one tick are freed 5 cycles apart instead of 2 or 3. The verdict
+A header-lane event now also takes the entry that drains in its cycle (section
+11.2). The second lane reserves while at most two entries are claimed, as
+before, so at most four are claimed and every reservation has an entry. The
+qualifier expiry and the scanner wait by release 1.4's rule, and so longer than
+in release 1.4 only where release 1.4 would have lost an event. The verdict
 latency, the header rate, the one-cycle loop and the command wait bound do not
-change.
+change. The releases that carry the mend are listed below.
 
 =======  ==============================  ==========  ===============================
 Release  Base                            ID          Change
 =======  ==============================  ==========  ===============================
-1.4.1    release 1.4's spare-cell base   0x52450102  ECO 3, metal and vias only
-1.5.1    portrait derivative             0x52450201  laid out again from synthesis
-1.6.1    128-frame window derivative     0x52450301  laid out again from synthesis
+1.4.2    release 1.4's spare-cell base   0x52450103  ECO 4, metal and vias only
+1.5.2    portrait derivative             0x52450202  laid out again from synthesis
+1.6.2    128-frame window derivative     0x52450302  laid out again from synthesis
 =======  ==============================  ==========  ===============================
 
 Releases 1.0, 1.1, 1.2.1, 1.3, 1.4, 1.5 and 1.6 carry the fault and are no
 longer offered as signed off. Their RTL, patches and layouts stay as they
-were, so that ``make signoff`` still rebuilds them.
+were, so that ``make signoff`` still rebuilds them. Releases 1.4.1, 1.5.1 and
+1.6.1 kept every event by letting the second lane reserve only while at most
+one entry was claimed, which frees expired entries later than section 10.1
+states, and are withdrawn.
 
-26.1 ECO 3 on release 1.4
+26.1 ECO 4 on release 1.4
 -------------------------
 
-ECO 3 follows ECO 2 on the same base, on ECO 2's final database with fill, in
-metal and vias only. Its RTL patch changes the bound of the slot flag's next
-state, and a second patch raises the ID to 0x52450102. The flag's new next
-state is computed from the D nets of the staging count and the reservation
-count, which hold their next states with the reset applied (four gates,
-``eco/eco3/new_logic.sv``), on spares of the island nearest the flag's flop,
-with far taps through spare buffers. ECO 2 set the ID's bit 0 with one AO21,
-the next state of bit 0 ORed with that of bit 8 at a register-domain read,
-which is a read of the ID. ECO 3 moves that gate to bit 1, with bit 1's next
-state on its third input, and bit 0's flop goes back to its own next state.
-The configuration ``recovery_engine_eco3`` holds ECO 2's limits and a
-``[frozen]`` table against the base's final DEF, so no cell of the base is
-added, moved, resized or removed.
+ECO 4 follows ECO 2 on the same base, on ECO 2's final database with fill, in
+metal and vias only. Its RTL patch adds the draining entry to the header-lane
+acceptance, and a second patch raises the ID to 0x52450103. In the base's
+netlist the acceptance is one AND4 of the header push and three terms that
+together hold "fewer than four entries claimed", and the staging drain's
+complement is the output of the one gate that reads all three staging-count
+flops. Three spares of the island nearest the AND4 (an AND2, an inverter and
+an AO21, ``eco/eco4/new_logic.sv``) form the three terms ORed with the drain,
+and that output takes the place of the three terms on the AND4, so the path of
+the header push through the AND4 is unchanged. ECO 2 set the ID's bit 0 with
+one AO21, the next state of bit 0 ORed with that of bit 8 at a register-domain
+read, which is a read of the ID. A second AO21 does the same for bit 1. The
+configuration ``recovery_engine_eco4`` holds ECO 2's limits and a ``[frozen]``
+table against the base's final DEF, so no cell of the base is added, moved,
+resized or removed.
 
-26.2 Releases 1.5.1 and 1.6.1
+26.2 Releases 1.5.2 and 1.6.2
 -----------------------------
 
 Each derivative applies the mend's RTL patch after its own, with its ID
