@@ -22,7 +22,7 @@ release 1.1 (ECO 1) changes for integration. Section 16 gives the 1.0 GHz
 grade and section 17 the low-power build of release 1.3. Section 18 gives
 release 1.4 (ECO 2 on the spare-cell base), section 19 the portrait derivative
 of release 1.5, section 20 the 128-frame window derivative of release 1.6,
-section 21 releases 1.4.1, 1.5.1 and 1.6.1, which mend the event staging of
+section 21 releases 1.4.2, 1.5.2 and 1.6.2, which mend the event staging of
 every earlier release, and section 22 the release history. Release 1.0's release run r007
 built that commit from a clean checkout and gave SIGNOFF PASS with 30 checks
 passed, both in the whole run and at the release bars, and the project's own
@@ -1133,9 +1133,9 @@ Every limit of release 1.1 is met.
 18. Release 1.4, the spare-cell base and ECO 2
 ==============================================
 
-Release 1.4 carries the event staging fault, and release 1.4.1, ECO 3 on the
+Release 1.4 carries the event staging fault, and release 1.4.2, ECO 4 on the
 same base, replaces it (section 21). This section describes release 1.4 and
-holds for release 1.4.1 where section 21 gives no other figure.
+holds for release 1.4.2 where section 21 gives no other figure.
 
 Release 1.4 is release 1.1's function with ECO 2 (CONTROL[1], duplicate
 events off), made in metal and vias only on a base that carries spare cells
@@ -1244,9 +1244,9 @@ base's.
 19. Release 1.5, the portrait derivative
 ========================================
 
-Release 1.5 carries the event staging fault, and release 1.5.1, laid out
+Release 1.5 carries the event staging fault, and release 1.5.2, laid out
 again with the mend, replaces it (section 21). This section describes release
-1.5, and its outline, pins, floorplan and power grid hold for release 1.5.1.
+1.5, and its outline, pins, floorplan and power grid hold for release 1.5.2.
 
 Release 1.5 (``recovery_engine_portrait``) is release 1.4's function on an
 outline of 1.5:1 north-south, for a chip that places the engine in a column
@@ -1512,7 +1512,7 @@ at 100 MHz.
 At commit e7b4507, ``make handoff-1.5`` builds the derivative's hand-off in
 ``build/portrait/flow/handoff`` and copies it to
 ``build/release-1.5/portrait``, beside a ``MANIFEST.rst`` that points to it
-(release 1.5.1's is in section 21.3).
+(release 1.5.2's is in section 21.3).
 The hand-off holds the views of section 13 with their own manifest, and the
 LEF and the six Liberty views are committed in ``views/release-1.5/portrait``.
 Sign-off's ``rebuilt`` check holds the committed views equal to the views
@@ -1536,9 +1536,9 @@ chain carries its own data, so they must be ignored.
 20. Release 1.6, the 128-frame window derivative
 ================================================
 
-Release 1.6 carries the event staging fault, and release 1.6.1, laid out
+Release 1.6 carries the event staging fault, and release 1.6.2, laid out
 again with the mend, replaces it (section 21). This section describes release
-1.6, and its outline, pins, floorplan and power grid hold for release 1.6.1.
+1.6, and its outline, pins, floorplan and power grid hold for release 1.6.2.
 
 Release 1.6 (``recovery_engine_w128``) is release 1.4's function with a
 SEQ_CNT window of 128 frames in place of 64, for storage arrays that move
@@ -1844,7 +1844,7 @@ final netlists (r025), and the longest chain loads in 2.72 us at 100 MHz.
 
 At commit 65ea2c8, ``make handoff-1.6`` builds the derivative's hand-off in
 ``build/w128/flow/handoff`` and copies it to ``build/release-1.6/w128``,
-beside a ``MANIFEST.rst`` that points to it (release 1.6.1's is in section
+beside a ``MANIFEST.rst`` that points to it (release 1.6.2's is in section
 21.3). The hand-off holds the views of
 section 13 with their own manifest, and the LEF and the six Liberty views are
 committed in ``views/release-1.6/w128``. Sign-off's ``rebuilt`` check holds
@@ -1868,38 +1868,34 @@ every event word (the interface specification, section 6). In scan shift each
 chain carries its own data, so these three must be ignored.
 
 
-21. Releases 1.4.1, 1.5.1 and 1.6.1
+21. Releases 1.4.2, 1.5.2 and 1.6.2
 ===================================
 
 Releases 1.0 to 1.6 can lose a header-lane event while the event queue is
 empty, when events of both lanes meet in the event staging (the
 specification, section 26). A lost BA_ACC_RECEIVED leaves firmware unable to
-close the aborted exchange until a link recovery (section 8). Releases 1.4.1,
-1.5.1 and 1.6.1 carry the mend: the second lane reserves a staging entry only
-while at most one is claimed, and a header-lane event is lost only once the
-event queue has filled (the interface specification, section 9.4). The firmware
-rules of section 8 do not change. SCAN and QEXPIRE wait while more than one
-staging entry is claimed, so several qualifier entries that expire in one
-tick are freed at least two cycles apart. In the bench's recovery run, 15
-entries that expire in one tick are freed 5 cycles apart, where release 1.4
-frees them 2 or 3 cycles apart. Every window
-and deadline of the interface specification still holds. The ID register
+close the aborted exchange until a link recovery (section 8). Releases 1.4.2,
+1.5.2 and 1.6.2 carry the mend: a header-lane event also takes the staging
+entry that drains in its cycle, so it is lost only once the event queue has
+filled (the interface specification, section 9.4). SCAN and QEXPIRE wait by
+release 1.4's rule, and expired qualifier entries are freed at the cycles that
+the interface specification gives in section 9.7. The firmware rules of
+section 8 do not change. Releases 1.4.1, 1.5.1 and 1.6.1 freed expired
+entries later than that section states and are withdrawn. The ID register
 tells the releases apart (the interface specification, section 7.2):
-0x52450102 for release 1.4.1, 0x52450201 for release 1.5.1 and 0x52450301 for
-release 1.6.1.
+0x52450103 for release 1.4.2, 0x52450202 for release 1.5.2 and 0x52450302 for
+release 1.6.2.
 
 Each release drops into the slot of the release that it mends, with the same
 die, core, pins, pin order, power grid and bump sites. The three LEF views are
-equal byte for byte to those of releases 1.4, 1.5 and 1.6. Release 1.4.1 is
-ECO 3 in metal and vias on release 1.4's base (the specification, section
+equal byte for byte to those of releases 1.4, 1.5 and 1.6. Release 1.4.2 is
+ECO 4 in metal and vias on release 1.4's base (the specification, section
 26.1), so its cells, clock tree and scan chains are release 1.4's, and only
-its Liberty views differ, the most in the setup arc of ``reg_req``, up to
-11.5 ps less at SS.
-Releases 1.5.1 and 1.6.1 are laid out again from synthesis, so their netlists,
-placement, clock trees and the order of the flops on their scan chains are
-new. The figures below are from the sign-offs of runs r027, r028 and r029,
-each ``SIGNOFF PASS`` with 30 checks, and from the project's own checks and
-the flow's reports of the same layouts.
+its Liberty views differ. Releases 1.5.2 and 1.6.2 are laid out again from
+synthesis, so their netlists, placement, clock trees and the order of the
+flops on their scan chains are new. The figures below are from the sign-offs
+of runs r031, r032 and r033, each ``SIGNOFF PASS`` with 30 checks, and from
+the project's own checks and the flow's reports of the same layouts.
 
 21.1 Timing and clocks
 ----------------------
@@ -1909,54 +1905,55 @@ at SS and hold at FF, and the clock figures from the project's clock check
 and from sign-off's mean arrival at the port registers.
 
 =========================================  ==============  ==============  ==============
-Figure                                     Release 1.4.1   Release 1.5.1   Release 1.6.1
+Figure                                     Release 1.4.2   Release 1.5.2   Release 1.6.2
 =========================================  ==============  ==============  ==============
-setup, func (aged)                         70.4            55.4            46.2
-setup, func_fresh                          115.3           101.7           96.4
-setup, shift and shift_fresh               238.3, 296.4    184.2, 245.5    278.6, 333.8
-hold at FF, aged and fresh                 14.8, 15.7      13.9, 16.3      13.8, 16.1
-core clock insertion at SS aged            156.2 to 213.5  155.0 to 214.5  165.0 to 224.1
-``reg_clk`` insertion at SS aged           55.6 to 75.6    63.4 to 85.1    57.4 to 80.9
-core clock mean arrival, SS / TT / FF      185.3 / 137.5   182.7 / 135.3   196.5 / 146.7
-                                           / 110.8         / 108.9         / 118.6
-``reg_clk`` mean arrival at SS             65.6            74.8            67.9
-clock trunks, M6 / M7 (um)                 324.9 / 364.5   493.4 / 551.2   447.3 / 410.8
+setup, func (aged)                         68.1            48.2            66.1
+setup, func_fresh                          115.3           91.4            108.4
+setup, shift and shift_fresh               238.4, 296.5    250.3, 307.0    227.5, 287.0
+hold at FF, aged and fresh                 14.8, 15.7      14.7, 16.0      14.2, 16.1
+core clock insertion at SS aged            156.2 to 213.5  156.3 to 214.6  164.4 to 227.2
+``reg_clk`` insertion at SS aged           55.7 to 75.7    63.7 to 85.0    56.6 to 78.7
+core clock mean arrival, SS / TT / FF      185.3 / 137.5   184.9 / 137.0   194.4 / 144.8
+                                           / 110.8         / 109.8         / 116.8
+``reg_clk`` mean arrival at SS             65.7            76.1            67.3
+clock trunks, M6 / M7 (um)                 324.9 / 364.5   447.5 / 460.5   422.8 / 498.8
 =========================================  ==============  ==============  ==============
 
-Release 1.4.1's worst setup path runs from ``action_ready`` to the action
-queue's count, as on the base. ECO 2's spare gates no longer lead to the event
-staging's slot flag, whose next state now comes from ECO 3's four gates with
-89.0 ps to spare in the flow. Release 1.5.1's worst setup path is the carry of
-the EVENTS counter and release 1.6.1's the qualifier expiry pick, both between
-registers. The parent delivers each clock earlier by the mean arrivals above,
-as section 3 describes.
+Release 1.4.2's worst setup path is release 1.4's, from the registered event
+type through ECO 2's spare gates and the staging's acceptance to the slot
+flag. ECO 4's gates join the acceptance on its other inputs, which arrive
+early. The worst setup paths of releases 1.5.2 and 1.6.2 start at
+``event_ready`` and end at the event queue's count and read pointer. The
+parent delivers each clock earlier by the mean arrivals above, as section 3
+describes.
 
 The slack of each port group is listed below in ps, from the flow's reports of
 the three layouts, with setup at SS and hold at FF under the aged derates, and
 with the ports left out that section 19.2 leaves out.
 
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-Port group                  1.4.1       1.4.1       1.5.1       1.5.1       1.6.1       1.6.1
+Port group                  1.4.2       1.4.2       1.5.2       1.5.2       1.6.2       1.6.2
                             setup       hold        setup       hold        setup       hold
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-headers in                  297.7       15.7        268.5       15.0        285.5       15.0
-commands in                 287.6       16.3        150.9       15.6        208.8       15.4
-``cmd_ready`` out           418.5       64.5        411.0       68.7        413.3       66.6
-verdicts out                322.7       48.4        357.1       53.3        300.2       54.0
-actions out                 265.9       65.0        320.9       55.0        211.7       59.7
-``action_ready`` in         67.7        22.5        57.6        32.0        69.2        20.1
-events out                  315.4       51.1        401.1       53.7        300.0       54.1
-``event_ready`` in          70.7        28.6        58.6        29.1        49.6        20.8
-register port in            5,461.2     16.6        5,426.3     15.6        5,484.4     15.7
-register port out           5,750.6     47.2        5,761.8     45.8        5,752.7     44.7
-scan in                     361.9       19.2        331.3       16.6        425.7       19.3
-scan out                    355.1       58.0        272.9       63.5        427.2       55.7
-reset pins                  1,069.5     none        1,089.5     none        1,083.2     none
+headers in                  297.7       15.7        244.9       16.1        272.0       19.0
+commands in                 287.6       16.3        209.3       16.9        187.7       21.9
+``cmd_ready`` out           418.5       64.5        408.9       66.9        417.3       67.9
+verdicts out                322.7       48.4        352.2       53.7        302.6       56.7
+actions out                 265.9       65.0        341.2       62.0        171.6       61.8
+``action_ready`` in         67.7        22.5        75.7        28.5        82.4        19.8
+events out                  315.4       51.1        376.8       53.5        341.3       56.7
+``event_ready`` in          70.7        28.6        44.8        23.1        63.2        22.9
+register port in            5,242.4     16.6        5,450.6     15.9        5,285.9     17.3
+register port out           5,750.6     47.2        5,757.5     46.3        5,762.1     47.3
+scan in                     361.9       19.2        273.3       16.3        432.3       15.4
+scan out                    355.1       58.0        242.5       58.1        424.9       55.4
+reset pins                  1,069.6     none        1,098.0     none        1,047.9     none
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Release 1.4.1's figures equal release 1.4's of section 18.2 but for the
-register port's inputs, whose worst path, from ``reg_addr[1]``, keeps 5,461.2
-ps against 5,449.8 ps.
+Release 1.4.2's figures equal release 1.4's of section 18.2 but for the
+register port's inputs, whose worst path, from ``reg_addr[1]``, keeps 5,242.4
+ps against 5,449.8 ps, because ECO 4's ID gate for bit 1 is reached through
+spare buffers.
 
 21.2 Power, current and IR-drop share
 -------------------------------------
@@ -1968,20 +1965,16 @@ Every figure rests on the typical-only macro views and the assumed macro
 power, so each is an estimate.
 
 =========================================  ==============  ==============  ==============
-Figure                                     Release 1.4.1   Release 1.5.1   Release 1.6.1
+Figure                                     Release 1.4.2   Release 1.5.2   Release 1.6.2
 =========================================  ==============  ==============  ==============
-power at TT, workload                      35.21 mW        35.23 mW        47.29 mW
-macros, assumed power included             27.41 mW        27.42 mW        38.23 mW
-macros, from their typical-only Liberty    10.01 mW        10.02 mW        14.43 mW
-standard cells                             7.80 mW         7.81 mW         9.06 mW
+power at TT, workload                      35.21 mW        35.16 mW        47.26 mW
+macros, assumed power included             27.41 mW        27.41 mW        38.22 mW
+macros, from their typical-only Liberty    10.01 mW        10.01 mW        14.42 mW
+standard cells                             7.80 mW         7.76 mW         9.04 mW
 spare cells                                0.040 mW        0.039 mW        0.058 mW
-supply current at 0.70 V                   50.3 mA         50.3 mA         67.6 mA
-VDD drop, worst point                      0.62% (4.37     0.67% (4.69     1.43% (10.0
-                                           mV), bitmap     mV), state      mV), state
-                                           bank 2          bank 2          bank 2
-VSS drop, worst point                      0.62% (4.36     0.94% (6.60     0.73% (5.13
-                                           mV), event      mV), bitmap     mV), event
-                                           queue           bank 2          queue
+supply current at 0.70 V                   50.3 mA         50.2 mA         67.5 mA
+VDD drop, worst point                      0.62%, 4.37 mV  0.67%, 4.67 mV  1.43%, 10.0 mV
+VSS drop, worst point                      0.62%, 4.36 mV  0.94%, 6.61 mV  0.73%, 5.11 mV
 parent share, VDD / VSS                    1.38% / 1.38%   1.33% / 1.06%   0.57% / 1.27%
 =========================================  ==============  ==============  ==============
 
@@ -1992,40 +1985,39 @@ the parent's grid needs no new check beyond those of sections 12, 19.3 and
 21.3 Spares, scan chains and views
 ----------------------------------
 
-ECO 3 uses seven more spares of release 1.4's base (four gates and three
-buffers for taps) and moves one of ECO 2's gates, so 60 of its 569 spares are
-in use (the run record r027 lists them). The derivatives laid out again carry
+ECO 4 uses 14 more spares of release 1.4's base (three gates and one AO21 for
+the ID, with five tap buffers and five repeaters), so 67 of its 569 spares are
+in use (the run record r031 lists them). The derivatives laid out again carry
 the spare islands and buffer grid of their releases, none in use: release
-1.5.1 has 567 spares in 19 islands, with the farthest cell 23.6 um from an
-island and 7.3 um from a spare buffer, and release 1.6.1 792 spares in 28
-islands, 21.7 um and 7.6 um.
+1.5.2 has 567 spares in 19 islands, with the farthest cell 23.4 um from an
+island and 7.1 um from a spare buffer, and release 1.6.2 792 spares in 28
+islands, 22.0 um and 7.6 um.
 
-Release 1.4.1's scan chains are release 1.4's. Those of releases 1.5.1 and
-1.6.1 have the lengths and the ``scan_out`` polarity of releases 1.5 and 1.6
-(sections 19.5 and 20.5), but their flops stand in a new order, so the test
-patterns of releases 1.5 and 1.6 do not apply. The project's scan shift check
-passed through all 16 chains of each.
+Release 1.4.2's scan chains are release 1.4's. Those of releases 1.5.2 and
+1.6.2 have the lengths of releases 1.5 and 1.6 (sections 19.5 and 20.5), but
+their flops stand in a new order, so the test patterns of releases 1.5 and 1.6
+do not apply. The project's scan shift check passed through all 16 chains of
+each.
 
-``make handoff-1.4.1``, ``make handoff-1.5.1`` and ``make handoff-1.6.1``
-build the hand-offs in ``build/release-1.4.1``, ``build/release-1.5.1`` and
-``build/release-1.6.1``, and the LEF and Liberty views are committed in
-``views/release-1.4.1/eco3``, ``views/release-1.5.1/portrait`` and
-``views/release-1.6.1/w128``. Sign-off's ``rebuilt`` check holds them equal to
+``make handoff-1.4.2``, ``make handoff-1.5.2`` and ``make handoff-1.6.2``
+build the hand-offs in ``build/release-1.4.2``, ``build/release-1.5.2`` and
+``build/release-1.6.2``, and the LEF and Liberty views are committed in
+``views/release-1.4.2/eco4``, ``views/release-1.5.2/portrait`` and
+``views/release-1.6.2/w128``. Sign-off's ``rebuilt`` check holds them equal to
 the views just built. The project's view check passed on every view, with the
-largest pessimism in setup 6.0, 2.4 and 6.6 ps and in hold 14.9, 14.9 and 17.8
-ps, all at SS aged. The views mark some outputs with ``same_signal`` (section
-15.3). Release 1.4.1's mark is release 1.4's. In release 1.5.1,
+largest pessimism in setup 6.0, 7.8 and 6.9 ps and in hold 14.9, 17.4 and
+17.6 ps, all at SS aged. The views mark some outputs with ``same_signal``
+(section 15.3). Release 1.4.2's mark is release 1.4's. In release 1.5.2,
 ``scan_out[0]`` and ``scan_out[1]`` are marked as the complements of
-``action_data[121]`` and ``action_data[253]``, whose flops end chains 0 and 1,
-which holds in every mode; ``scan_out[7]`` and ``scan_out[8]`` are marked
-equal to ``scan_out[14]``, whose chains end on spare flops, and
-``scan_out[2]`` and ``scan_out[3]`` equal to ``scan_out[4]``, whose chains end
-on bits of the pending action word, and these hold only in the functional mode.
-In release 1.6.1, ``scan_out[14]`` is the complement of ``event_data[63]`` in
-every mode, and ``scan_out[0]`` is marked equal to ``scan_out[11]``, both
-chains ending on spare flops, which holds only in the functional mode. In
-scan shift each chain carries its own data, so the marks between scan outputs
-must be ignored.
+``action_data[108]`` and ``action_data[239]``, and ``scan_out[15]`` as that
+of ``reg_rdata[3]``, whose flops end those chains, which holds in every mode;
+``scan_out[7]`` and ``scan_out[8]`` are marked equal to ``scan_out[14]``, and
+``scan_out[2]`` and ``scan_out[3]`` equal to ``scan_out[4]``, which holds only
+in the functional mode. In release 1.6.2, ``scan_out[14]`` is the complement
+of ``event_data[62]`` in every mode, and ``scan_out[0]``, ``scan_out[1]``,
+``scan_out[7]`` and ``scan_out[11]`` are marked equal to ``scan_out[13]``,
+which holds only in the functional mode. In scan shift each chain carries its
+own data, so the marks between scan outputs must be ignored.
 
 
 22. Release history
@@ -2042,11 +2034,14 @@ ID          Releases that read it
 0x52450100  1.0, 1.1 (ECO 1), 1.2 and 1.2.1 (the 1.0 GHz grade), 1.3 (the
             low-power build) and the spare-cell base of release 1.4
 0x52450101  1.4 (ECO 2)
-0x52450102  1.4.1 (ECO 3)
+0x52450102  1.4.1 (ECO 3), withdrawn
+0x52450103  1.4.2 (ECO 4)
 0x52450200  1.5 (the portrait derivative)
-0x52450201  1.5.1 (the portrait derivative laid out again)
+0x52450201  1.5.1 (the portrait derivative laid out again), withdrawn
+0x52450202  1.5.2 (the portrait derivative laid out again)
 0x52450300  1.6 (the 128-frame window derivative), from its first pass on
-0x52450301  1.6.1 (the 128-frame window derivative laid out again)
+0x52450301  1.6.1 (the 128-frame window derivative laid out again), withdrawn
+0x52450302  1.6.2 (the 128-frame window derivative laid out again)
 ==========  ===================================================================
 
 Firmware therefore cannot tell release 1.0 from release 1.1, the grade, the

@@ -32,7 +32,10 @@ are the derivative's. Runs r027 to r029 mend the event staging (specification,
 section 26): ECO 3 in metal on release 1.4 (release 1.4.1), and the portrait
 and window derivatives laid out again (releases 1.5.1 and 1.6.1). Run r030 is
 their release run, with every earlier release again; its figures are the
-window derivative's.
+window derivative's. Runs r031 to r033 mend the event staging again, at the
+header-lane acceptance, because the first mend freed expired qualifier entries
+late: ECO 4 in metal on release 1.4 (release 1.4.2), and both derivatives laid
+out again (releases 1.5.2 and 1.6.2), each signed off alone.
 
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================
 Run    Commit      Stage      WNS (ps)     TNS (ps)  Hold WNS (ps)    Overflow  DRC    Area (um2)   Record
@@ -67,4 +70,7 @@ r027   50db142     eco3       +70.4        0         +14.8 (FF)       0         
 r028   7ec76a1     signoff    +55.4        0         +13.9 (FF)       0         0      3,731        r028_portrait_1_5_1.rst
 r029   7ec76a1     signoff    +46.2        0         +13.8 (FF)       0         0      4,142        r029_w128_1_6_1.rst
 r030   6137579     release    +46.2        0         +13.8 (FF)       0         0      4,142        r030_release_1_4_1.rst
+r031   6081c78     eco4       +68.1        0         +14.8 (FF)       0         0      3,786        r031_eco4.rst
+r032   6081c78     signoff    +48.2        0         +14.7 (FF)       0         0      3,724        r032_portrait_1_5_2.rst
+r033   6081c78     signoff    +66.1        0         +14.2 (FF)       0         0      4,167        r033_w128_1_6_2.rst
 =====  ==========  =========  ===========  ========  ===============  ========  =====  ===========  =====================================

@@ -79,6 +79,22 @@ recovery_engine_eco3,setup_slack_ns,0.070414
 recovery_engine_eco3,synth_cells,15285
 recovery_engine_eco3,timed_endpoints,37030
 recovery_engine_eco3,wire_length_um,223420
+recovery_engine_eco4,bench_cycles,21905
+recovery_engine_eco4,bench_headers_per_cycle,1
+recovery_engine_eco4,bench_verdict_latency_cycles,8
+recovery_engine_eco4,cell_area_um2,3785.99
+recovery_engine_eco4,core_area_um2,15216.5
+recovery_engine_eco4,die_area_um2,16322.9
+recovery_engine_eco4,excepted_endpoints,5080
+recovery_engine_eco4,exceptions,16
+recovery_engine_eco4,hold_slack_ns,0.014834
+recovery_engine_eco4,max_delays_ns,1.176
+recovery_engine_eco4,period_ns,1.176
+recovery_engine_eco4,power_mw,35.2089
+recovery_engine_eco4,setup_slack_ns,0.068073
+recovery_engine_eco4,synth_cells,15245
+recovery_engine_eco4,timed_endpoints,37028
+recovery_engine_eco4,wire_length_um,223632
 recovery_engine_lp,bench_cycles,21905
 recovery_engine_lp,bench_headers_per_cycle,1
 recovery_engine_lp,bench_verdict_latency_cycles,8
@@ -98,19 +114,19 @@ recovery_engine_lp,wire_length_um,230562
 recovery_engine_portrait,bench_cycles,21905
 recovery_engine_portrait,bench_headers_per_cycle,1
 recovery_engine_portrait,bench_verdict_latency_cycles,8
-recovery_engine_portrait,cell_area_um2,3730.72
+recovery_engine_portrait,cell_area_um2,3724.24
 recovery_engine_portrait,core_area_um2,15219.2
 recovery_engine_portrait,die_area_um2,16325.9
 recovery_engine_portrait,excepted_endpoints,5080
 recovery_engine_portrait,exceptions,16
-recovery_engine_portrait,hold_slack_ns,0.013862
+recovery_engine_portrait,hold_slack_ns,0.014746
 recovery_engine_portrait,max_delays_ns,1.176
 recovery_engine_portrait,period_ns,1.176
-recovery_engine_portrait,power_mw,35.2282
-recovery_engine_portrait,setup_slack_ns,0.055423
-recovery_engine_portrait,synth_cells,15222
-recovery_engine_portrait,timed_endpoints,37032
-recovery_engine_portrait,wire_length_um,209551
+recovery_engine_portrait,power_mw,35.1637
+recovery_engine_portrait,setup_slack_ns,0.048166
+recovery_engine_portrait,synth_cells,15178
+recovery_engine_portrait,timed_endpoints,37024
+recovery_engine_portrait,wire_length_um,210183
 recovery_engine_spare,bench_cycles,21905
 recovery_engine_spare,bench_headers_per_cycle,1
 recovery_engine_spare,bench_verdict_latency_cycles,8
@@ -130,16 +146,16 @@ recovery_engine_spare,wire_length_um,222426
 recovery_engine_w128,bench_cycles,21905
 recovery_engine_w128,bench_headers_per_cycle,1
 recovery_engine_w128,bench_verdict_latency_cycles,8
-recovery_engine_w128,cell_area_um2,4142.37
+recovery_engine_w128,cell_area_um2,4166.76
 recovery_engine_w128,core_area_um2,17939.1
 recovery_engine_w128,die_area_um2,19138.8
 recovery_engine_w128,excepted_endpoints,5080
 recovery_engine_w128,exceptions,16
-recovery_engine_w128,hold_slack_ns,0.01383
+recovery_engine_w128,hold_slack_ns,0.014174
 recovery_engine_w128,max_delays_ns,1.176
 recovery_engine_w128,period_ns,1.176
-recovery_engine_w128,power_mw,47.2896
-recovery_engine_w128,setup_slack_ns,0.046199
-recovery_engine_w128,synth_cells,16602
+recovery_engine_w128,power_mw,47.2596
+recovery_engine_w128,setup_slack_ns,0.066111
+recovery_engine_w128,synth_cells,16762
 recovery_engine_w128,timed_endpoints,39968
-recovery_engine_w128,wire_length_um,264738
+recovery_engine_w128,wire_length_um,267033

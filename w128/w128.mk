@@ -117,7 +117,7 @@ w128-views: w128-synth
 
 w128-picture: w128-synth
 	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_w128.png layout-picture
-	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_1_6_1.png LAYOUT_PICTURE_WIDTH=440 layout-picture
+	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_1_6_2.png LAYOUT_PICTURE_WIDTH=440 layout-picture
 	$(W128_MAKE) LAYOUT_PICTURE=doc/layout_w128_placed.png LAYOUT_PICTURE_WIDTH=800 LAYOUT_STAGE=place \
 	    LAYOUT_DEF=$(W128_BUILD)/place/place.def layout-picture
 
