@@ -134,6 +134,6 @@ checkout to GDS, ECOs included, and runs the sign-off command and the
 project's own checks on each layout; `make signoff SIGNOFF_FLAGS=--release`
 applies the release bars to all but the low-power build. `make
 handoff-1.4.2`, `make handoff-1.5.2` and `make handoff-1.6.2` build the
-hand-off views of the releases offered, each with its manifest. CI took 594 s
-alone on a clean clone of commit 1a63d7c; nothing was left out of it for
-time. `make model` runs the Murphi models (outside CI).
+hand-off views of the releases offered, each with its manifest. CI took 541 s
+alone on a clean clone of commit 629b017, with ECO 4's function checks;
+nothing was left out of it for time. `make model` runs the Murphi models (outside CI).
